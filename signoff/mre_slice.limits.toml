@@ -1,0 +1,27 @@
+kind = "block"
+kit = "asap7"
+cells = 48000                  # ceiling: twice the estimate of 24,000
+
+[limits]
+ir_drop_pct = 0.5              # the slice's share of the 3% static drop
+
+[power]
+macro_mw.fakeregfile_128x64 = 3.0   # 128x64 1R1W at full activity
+macro_mw.fakeram7_128x64 = 3.0      # 128x64 1RW at full activity
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+# MAIN CLOCK
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 1.111              # 900 MHz
+uncertainty_ns = [0.008, 0.033]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 10.0               # scan shift at 100 MHz
+uncertainty_ns = [0.008, 0.033]
