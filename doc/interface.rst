@@ -37,17 +37,17 @@ port                   dir  width  function
 Descriptor
 ~~~~~~~~~~
 
-=========  ======  ================================
-bits       field   meaning
-=========  ======  ================================
-[63:59]    --      reserved, ignored
-[58:55]    class   traffic class code, 0 to 15
-[54:41]    length  packet length in bytes
-[40:9]     pointer packet pointer, passed through
-[8:0]      group   session group
-=========  ======  ================================
+=========  =======  ================================
+bits       field    meaning
+=========  =======  ================================
+[63:59]    --       reserved, ignored
+[58:55]    class    traffic class code, 0 to 15
+[54:41]    length   packet length in bytes
+[40:9]     pointer  packet pointer, passed through
+[8:0]      group    session group
+=========  =======  ================================
 
-A descriptor transfers in a cycle in which ``desc_valid`` is high and ``desc_ready[class]`` is high. The parser may change ``desc_data`` in any cycle without a transfer. Bit c of ``desc_ready`` for c below ``NUM_CLASSES`` is high when class c's queue has room. Bits for codes of ``NUM_CLASSES`` and above are high whenever the engine is enabled and out of reset, and such descriptors are counted in ``DROP_CLASS`` and dropped. Every bit is low while the global enable is off, and from one cycle before the main domain enters reset until it leaves it.
+A descriptor transfers in a cycle in which ``desc_valid`` is high and ``desc_ready[class]`` is high. The parser may change ``desc_data`` in any cycle without a transfer. Bit c of ``desc_ready`` for c below ``NUM_CLASSES`` is high in a cycle when class c's queue holds fewer than two descriptors at the start of that cycle, so a full queue stays not ready in the cycle in which it is granted. Bits for codes of ``NUM_CLASSES`` and above are high whenever the engine is enabled and out of reset, and such descriptors are counted in ``DROP_CLASS`` and dropped. Every bit is low while the global enable is off, and from one cycle before the main domain enters reset until it leaves it.
 
 Enqueue word
 ~~~~~~~~~~~~
@@ -68,7 +68,9 @@ Port K carries the copies of lane K, in walk order: descriptors in grant order, 
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
-With one-word four-lane groups, descriptors offered every cycle and every ``enqK_ready`` high, the engine accepts one descriptor and sends four copies per cycle. At an idle engine the first ``enqK_valid`` of a descriptor accepted in cycle ``a`` is high in cycle ``a + 12``.
+With one-word four-lane groups, descriptors offered every cycle and every ``enqK_ready`` high, the engine accepts one descriptor and sends four copies per cycle.
+
+Latency is counted in clock periods from the rising edge at which a descriptor transfers to the rising edge that raises its first ``enqK_valid``. At an idle engine it is 12: a descriptor that transfers at the edge ending cycle ``a`` has its first ``enqK_valid`` high in cycle ``a + 13``.
 
 APB
 ---
@@ -80,7 +82,7 @@ Each access crosses to the ``clk`` domain and back, so it takes several APB cycl
 64-bit words
 ~~~~~~~~~~~~
 
-The list, state, profile and counter windows hold 64-bit words at 8-byte steps. A write of the low half (offset 0) is held in a staging register and changes nothing. A write of the high half (offset 4) writes the whole word, with the staged low half. A read of the low half reads the whole word, returns its low half and holds its high half. A read of the high half returns the held half. The staging and holding registers are shared by all windows, so software must finish one word before it starts the next.
+The list, state, profile and counter windows hold 64-bit words at 8-byte steps. A write of the low half (offset 0) is held in a staging register and changes nothing. A write of the high half (offset 4) writes the whole word, with the staged low half. A read of the low half reads the whole word, returns its low half and holds its high half. A read of the high half returns the held half. The staging and holding registers are shared by all windows and are not reset, so software must finish one word before it starts the next. A high-half write that does not follow the low-half write of the same word writes an undefined low half.
 
 Register map
 ~~~~~~~~~~~~
@@ -92,12 +94,13 @@ address            name        reset  function
 0x0004             STATUS      0      bit 0: walk busy, set by a group-table write during a walk,
                                       clear once that walk has issued its last word (read only)
 0x0008             DROP_CLASS  0      descriptors dropped for a class code of ``NUM_CLASSES`` or
-                                      more; a write sets the count
+                                      more, 32 bits, wraps; a write sets the count
 0x000C             DROP_GROUP  0      descriptors dropped for a disabled group or one with no
-                                      copies; a write sets the count
+                                      copies, 32 bits, wraps; a write sets the count
 0x0010             PARAMS      --     bits 4:0 ``NUM_CLASSES`` (read only)
 0x0040 + 4c        SHAPER[c]   0      class c, 0 to 15: bits 8:0 share ``S_c`` (0 to 256, in
-                                      1/256 word a cycle), bits 31:16 credit limit ``M_c`` (in
+                                      1/256 word a cycle, values above 256 reserved), bits 31:16
+                                      credit limit ``M_c`` (in
                                       1/256 word); reads 0 and ignores writes for c of
                                       ``NUM_CLASSES`` or more
 0x0800 + 4g        GROUP[g]    --     group table entry g, 0 to 511 (32 bits)
@@ -108,7 +111,7 @@ S + 0x1400 + 8p    PROFILE[p]  --     rate profile p, 0 to 127 (64 bits)
 S + 0x1800 + 8i    COUNTER[i]  0      counter i (64 bits), see below
 =================  ==========  =====  ============================================================
 
-S is the base of slice K: 0x8000 + 0x2000 * K.
+S is the base of slice K: 0x8000 + 0x2000 * K. A write to STATUS or PARAMS completes with OKAY and has no effect.
 
 Group table entry
 ~~~~~~~~~~~~~~~~~
@@ -134,16 +137,16 @@ Lane K occupies bits ``[16K+15:16K]``: bits 8:0 of the lane are the flow and bit
 Flow state word
 ~~~~~~~~~~~~~~~
 
-========  ===============  ============================================
-bits      field            meaning
-========  ===============  ============================================
-[63]      --               zero
-[62:56]   profile          rate profile index
-[55:48]   peak stamp       ``T[u+7:u]`` of the peak unit at last write
-[47:40]   committed stamp  ``T[u+7:u]`` of the committed unit
-[39:20]   peak tokens      bytes
-[19:0]    committed tokens bytes
-========  ===============  ============================================
+========  ================  ============================================
+bits      field             meaning
+========  ================  ============================================
+[63]      --                zero
+[62:56]   profile           rate profile index
+[55:48]   peak stamp        ``T[u+7:u]`` of the peak unit at last write
+[47:40]   committed stamp   ``T[u+7:u]`` of the committed unit
+[39:20]   peak tokens       bytes
+[19:0]    committed tokens  bytes
+========  ================  ============================================
 
 Subscriber state word
 ~~~~~~~~~~~~~~~~~~~~~

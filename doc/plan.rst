@@ -32,15 +32,15 @@ Memories
 
 Every memory is a released macro behind a wrapper in ``rtl/mem``. The flow's setup script refuses any other macro shape, and ``scripts/check_macros.py`` fails on any netlist that instantiates one.
 
-===================  ========================  ===============  =====  =====
-memory               wrapper                   macro            count  where
-===================  ========================  ===============  =====  =====
-group table          ``mre_ram_256x32``        fakeram7_256x32  2      top
-fan-out list         ``mre_ram_256x64``        fakeram_256x64   8      top
-flow state           ``mre_rf_128x64``         fakeregfile_128x64  4   slice
-subscriber state     ``mre_rf_128x64``         fakeregfile_128x64  1   slice
-rate profiles        ``mre_ram_128x64``        fakeram7_128x64  1      slice
-===================  ========================  ===============  =====  =====
+===================  ==================  ====================  =====  =====
+memory               wrapper             macro                 count  where
+===================  ==================  ====================  =====  =====
+group table          ``mre_ram_256x32``  fakeram7_256x32       2      top
+fan-out list         ``mre_ram_256x64``  fakeram_256x64        8      top
+flow state           ``mre_rf_128x64``   fakeregfile_128x64    4      slice
+subscriber state     ``mre_rf_128x64``   fakeregfile_128x64    1      slice
+rate profiles        ``mre_ram_128x64``  fakeram7_128x64       1      slice
+===================  ==================  ====================  =====  =====
 
 That is 10 macros at the top and 6 in each slice, 34 in all. Every memory has a read latency of one cycle: the address is captured at a clock edge and the data is valid during the following cycle only. A single-port memory either reads or writes in a cycle. A register file reads and writes in the same cycle, and the RTL never reads an address in the cycle in which it is written.
 
@@ -49,9 +49,9 @@ SRAM contents survive a reset and are random after power-up. Software must progr
 Time base
 ---------
 
-Each level counts clock cycles in a 41-bit time counter ``T``. ``T`` is 0 in the first cycle after the main reset is released and wraps after 2^41 cycles (about 41 minutes). The counters of the four slices and the top stay equal because they leave reset in the same cycle.
+Each level counts clock cycles in a 41-bit time counter ``T``. ``T`` is 0 in the cycle that begins at the second rising edge of ``clk`` at which ``rst_n`` is sampled high, which is the first cycle after the synchronized main reset is released. It wraps after 2^41 cycles (about 41 minutes). The counters of the four slices and the top stay equal because they leave reset in the same cycle.
 
-The time of a copy, ``t``, is the value of ``T`` in the cycle in which the walker presents the copy's list word address to the list memory. A slice holds its own counter delayed by its distance from the walker, so it sees the same ``t`` for a copy.
+The time of a copy, ``t``, is the value of ``T`` in the cycle in which the walker presents the copy's list word address to the list memory. A word held back by egress takes the cycle in which it finally issues. A slice holds its own counter delayed by its distance from the walker, so it sees the same ``t`` for a copy.
 
 Policing
 --------
@@ -75,14 +75,14 @@ A bucket is described by a rate, a burst and a time unit:
 
 Software chooses the largest unit for which ``R`` stays at or below both 65,535 and ``B/2``. The bucket is valid only if ``B <= 31 * R``, because a bucket whose entry has been idle for 32 units is taken as full (see below). The rate is then represented with a relative error of at most ``0.5 / R``:
 
-==========================  ====  =====  =========  ==================
-case                        u     U      R (bytes)  rate error (max)
-==========================  ====  =====  =========  ==================
-10 Gb/s, burst 1,520 bytes  9     569 ns    711     0.07%
-10 Gb/s, burst 1 MB         15    36.4 us 45,511  0.001%
-64 kb/s, burst 1,520 bytes  26    74.6 ms   597     0.08%
-64 kb/s, burst 1 MB         32    4.77 s  38,177    0.0013%
-==========================  ====  =====  =========  ==================
+==========================  ====  =======  =========  ==========
+case                        u     U        R (bytes)  rate error
+==========================  ====  =======  =========  ==========
+10 Gb/s, burst 1,520 bytes  9     569 ns   711        0.07%
+10 Gb/s, burst 1 MB         15    36.4 us  45,511     0.001%
+64 kb/s, burst 1,520 bytes  26    74.6 ms  597        0.08%
+64 kb/s, burst 1 MB         32    4.77 s   38,177     0.0013%
+==========================  ====  =======  =========  ==========
 
 Tokens are never lost to rounding, because the elapsed time is counted in whole units and the rate is a whole number of bytes per unit. The only refill error is the rate's representation.
 
@@ -104,7 +104,7 @@ A bucket whose entry has age ``a >= code + 2`` (that is ``a >= u - 2``) is taken
 - Full means an idle time of at least ``2^(u+6) - 2^9 >= 32 U`` cycles, because ``u >= 4``. Since ``B <= 31 R``, the bucket has earned its burst.
 - Not full means an idle time below ``2^(u+7) = 128 U`` cycles, so ``e`` is exact.
 
-The age is read a few cycles before the copy's time is compared with the stamps. That shifts the idle time by at most eight cycles, far below the ``2^9`` cycles of margin in both bounds.
+The age is read a few cycles before the copy's time is compared with the stamps. That shifts the idle time by at most eight cycles, far below the ``2^9`` cycles of margin in both bounds, so for every valid bucket the result does not depend on the exact cycle in which the age is read or cleared.
 
 Forwarding
 ~~~~~~~~~~
@@ -147,18 +147,22 @@ Class shaper
 
 The shaper follows the guaranteed-share credit scheme of "SOPC for Real Time Multi-Video Treatments with QoS Requirements", section 4.2, with one list word a cycle as the shared resource. Credits are kept in units of 1/256 word. Each class c has a share ``S_c`` (0 to 256, that is 0 to 1 word a cycle) and a limit ``M_c``, and its credit ``C_c`` stays within ``-M_c`` and ``+M_c``.
 
-A class is active in a cycle if its queue holds a descriptor or the walker is issuing one of its words. In every cycle in which the walker issues a word:
+A class is active in a cycle if its queue holds a descriptor at the start of the cycle, including one granted in that cycle, or if the walker issues one of its words in that cycle. In every cycle in which the walker issues a word:
 
 - each active class gains ``S_c``;
 - the residual ``max(0, 256 - sum of active shares)`` goes to the lowest-numbered (highest-priority) active class;
 - the class being walked pays 256.
 
-Credit changes only in cycles that issue a word, so the credit gained equals the credit charged, whatever the back-pressure. At each descriptor boundary the walker takes the class with the largest credit among those whose queue held a descriptor in the previous cycle, using the previous cycle's credits, with ties to the lowest-numbered class. If that class's queue has since emptied, it takes the lowest-numbered non-empty class. That one-cycle lag keeps the compare tree out of the credit loop. There is no threshold, so the walker never idles while a class waits, and a class with a zero share is served whenever it is alone.
+The share, residual and charge of a cycle are summed and the result is clamped to ``-M_c`` and ``+M_c`` once, so a lowered limit takes effect at the next update. Every credit is 0 after the main reset. Credit changes only in cycles that issue a word, so the credit gained equals the credit charged, whatever the back-pressure.
+
+A cycle is a descriptor boundary when the walker holds no descriptor, when it issues the last word of its walk, or when the descriptor it holds is dropped for its group. A walk stalled on its last word therefore delays the next grant. At a boundary in cycle x the walker takes, among the classes whose queue held a descriptor during cycle x-1, the one with the largest credit as it stood during x-1, before that cycle's update, with ties to the lowest-numbered class. If that class's queue has since emptied, it takes the lowest-numbered non-empty class. That one-cycle lag keeps the compare tree out of the credit loop. There is no threshold, so the walker never idles while a class waits, and a class with a zero share is served whenever it is alone.
 
 Group lookup and walk
 ~~~~~~~~~~~~~~~~~~~~~
 
-The group entry gives the list base and a copy count ``n_k`` for each lane. The walk reads ``max(n_k)`` words from the base, one a cycle, and lane k of word i is valid when ``i < n_k``. A descriptor whose group is disabled or has no copies costs one cycle, and is counted and dropped. A word is issued only when every lane it uses has room in its egress queue.
+The group entry gives the list base and a copy count ``n_k`` for each lane. The walk reads ``max(n_k)`` words from the base, one a cycle, and lane k of word i is valid when ``i < n_k``. A descriptor whose group is disabled or has no copies takes the cycle after its grant without issuing a word, and is counted and dropped. The next descriptor can be granted in that cycle.
+
+The walker issues a word in cycle x only if, for every lane it uses, fewer than 16 copies of that port are issued and not yet sent or dropped at the start of cycle x. The 16 include the output register. A copy sent, or dropped as red, in cycle x frees its place from cycle x + 1. A red copy is dropped when it reaches egress, in cycle t + 10.
 
 A pending software write or read of the group table, the list, a profile or a state entry pauses the walker for one cycle. Changing a group entry never changes a walk that has already started. The walk status bit is set by a group-table write if a walk is in progress, and clears when that walk has issued its last word. Software waits for it before it reuses list words.
 
@@ -190,17 +194,17 @@ edge  stage
 12    egress output register, first ``enqk_valid``
 ====  ==============================================================
 
-That is 12 cycles from accept to the first enqueue valid, against 13 allowed. A one-word group takes a descriptor every cycle, since the shaper grants the next descriptor while the walker issues the current group's last word. The slice holds 8 cycles from its input pins to its output pins.
+That is 12 cycles from the accept edge to the edge that raises the first enqueue valid, against 13 allowed. A one-word group takes a descriptor every cycle, since the shaper grants the next descriptor while the walker issues the current group's last word. The slice holds 8 cycles from its input pins to its output pins.
 
 Clocks and resets
 -----------------
 
-=========  ============  ========  ==========================================
-clock      port          period    domain
-=========  ============  ========  ==========================================
-``clk``    ``clk``       1.111 ns  everything but the APB slave
+===========  ============  ========  ====================================
+clock        port          period    domain
+===========  ============  ========  ====================================
+``clk``      ``clk``       1.111 ns  everything but the APB slave
 ``apb_clk``  ``apb_pclk``  10 ns     APB slave half of the crossing
-=========  ============  ========  ==========================================
+===========  ============  ========  ====================================
 
 The two clocks are asynchronous. An APB access crosses to ``clk`` by a toggle handshake through two-flop synchronizers. Address, write data and read data are held stable while the toggle crosses and are never reset. Every synchronizer is an ``mre_sync`` and every clock gate an ``mre_clock_gate``.
 
