@@ -32,7 +32,7 @@ port                   dir  width  function
 ``apb_pslverr``        out  1      APB error
 =====================  ===  =====  ============================================================
 
-``desc_ready``, every ``enqK_valid`` and ``enqK_data`` come straight from registers. ``desc_valid``, ``desc_data`` and every ``enqK_ready`` go straight into registers.
+``desc_ready``, every ``enqK_valid`` and ``enqK_data`` come straight from registers. ``desc_data[54:0]`` goes straight into a register. ``desc_valid`` and the class field pass through a 4-to-16 transfer decode into the queue and ready registers, because a ready bit follows the occupancy that includes the current cycle's transfer. ``enqK_ready`` selects the next word of the output register and is registered for the queue bookkeeping.
 
 Descriptor
 ~~~~~~~~~~
@@ -77,7 +77,7 @@ APB
 
 The APB slave follows AMBA APB with wait states and error response. Every access ends with ``apb_pready``. Addresses are byte addresses of 32-bit words, and ``apb_paddr[1:0]`` is ignored. An access to an address that is not in the map below ends with ``apb_pslverr`` and has no effect.
 
-Each access crosses to the ``clk`` domain and back, so it takes several APB cycles. A pending access to the group table, the list, a profile or a state entry pauses the walker for one cycle, so an access never waits behind traffic for more than a few cycles.
+Each access crosses to the ``clk`` domain and back, so it takes several APB cycles. A pending access to the group table, the list, a profile or a state entry pauses the walker for one cycle, so an access never waits behind traffic for more than a few cycles. A write of a SHAPER register also pauses the walker for one cycle, the cycle after the register changes, because the shaper registers its sum of shares a cycle ahead.
 
 64-bit words
 ~~~~~~~~~~~~
@@ -210,6 +210,8 @@ group-table write during a walk                       the walk in progress uses 
 counter read during increments                        returns the whole counter before or after an increment,
                                                       never a mix; which of the two is free
 counter write and increment in one cycle              the write wins and that increment is lost
+drop-counter write and a drop in one cycle            the drop may be lost, because drop increments are
+                                                      registered and land a cycle late
 class code of ``NUM_CLASSES`` or more                 accepted, counted in DROP_CLASS, no copy
 disabled group, or a group with every count 0         accepted, counted in DROP_GROUP, no copy, one cycle used
 two slots of software accesses                        never closer than seven cycles, because every access
@@ -238,9 +240,10 @@ APB access in progress when ``rst_n`` is asserted     completes with OKAY if it 
 ``apb_presetn`` asserted in mid-traffic               traffic goes on. An access in progress is dropped and is
                                                       never made afterwards. No access is made that the master
                                                       did not issue
-first access after ``rst_n`` is released              waits until the crossing is released, then completes
-                                                      normally. ``desc_ready`` rises no earlier than the cycle
-                                                      after software sets CTRL bit 0
+first access after ``rst_n`` is released              completes normally; if it starts while the crossing is
+                                                      held, it waits until the crossing is released.
+                                                      ``desc_ready`` rises no earlier than the cycle after
+                                                      software sets CTRL bit 0
 first access after ``apb_presetn`` is released        waits until the crossing is released, then completes
                                                       normally
 ====================================================  ==========================================================

@@ -49,9 +49,7 @@ SRAM contents survive a reset and are random after power-up. Software must progr
 Time base
 ---------
 
-Each level counts clock cycles in a 41-bit time counter ``T``. ``T`` is 0 in the cycle that begins at the second rising edge of ``clk`` at which ``rst_n`` is sampled high, which is the first cycle after the synchronized main reset is released. It wraps after 2^41 cycles (about 41 minutes). The counters of the four slices and the top stay equal because they leave reset in the same cycle.
-
-The time of a copy, ``t``, is the value of ``T`` in the cycle in which the walker presents the copy's list word address to the list memory. A word held back by egress takes the cycle in which it finally issues. A slice holds its own counter delayed by its distance from the walker, so it sees the same ``t`` for a copy.
+Each slice counts clock cycles in a 41-bit time counter ``T``. The top has no counter of its own and releases the slices from reset so that their counters follow ``T`` as defined here. ``T`` is 0 in the cycle that begins at the second rising edge of ``clk`` at which ``rst_n`` is sampled high, which is the first cycle after the synchronized main reset is released. It wraps after 2^41 cycles (about 41 minutes). The time of a copy, ``t``, is the value of ``T`` in the cycle in which the walker presents the copy's list word address to the list memory. A word held back by egress takes the cycle in which it finally issues. A slice holds its own counter delayed by its distance from the walker, so it sees the same ``t`` for a copy.
 
 Policing
 --------
