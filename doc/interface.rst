@@ -178,12 +178,12 @@ bits      field                 meaning
 
 The burst is ``m * 2^e`` bytes, capped at 1,048,575. A bucket must satisfy ``B <= 31 * R``. The rules for choosing the unit are in the design plan.
 
-A software write of a state word sets the tokens and the configured fields (profile index, or unit, burst and rate) from the write data. The stamps are set from the time of the write's slot, and the written stamp bits are ignored. A read returns every field.
+A software write of a state word sets the tokens and the configured fields (profile index, or unit, burst and rate) from the write data. The stamps are set from the time of the write's slot, and the written stamp bits are ignored. A read returns every field. Bits marked zero are written as zero whatever the write data holds.
 
 Counters
 ~~~~~~~~
 
-Counter index ``i`` is ``{class[3:0], color[1:0], kind}``. ``kind`` 0 is the packet count (32 bits) and 1 the byte count (48 bits), returned with zeros above. Colors are 0 green, 1 yellow, 2 red. Color 3 and classes of ``NUM_CLASSES`` or more read 0 and ignore writes. A write sets the counter. Counters wrap.
+Counter index ``i`` is ``{class[3:0], color[1:0], kind}``. ``kind`` 0 is the packet count (32 bits) and 1 the byte count (48 bits), returned with zeros above. Colors are 0 green, 1 yellow, 2 red. Color 3, classes of ``NUM_CLASSES`` or more and indices of 128 or more read 0 and ignore writes. A write sets the counter. Counters wrap.
 
 Where requests meet
 -------------------
@@ -277,4 +277,4 @@ port                dir  width  function
 ``cfg_rdata``       out  64     read data
 ==================  ===  =====  ==========================================================
 
-An access to spaces 0 to 2 must arrive in a cycle in which ``req_valid`` is low, and takes that slot down the pipeline. ``cfg_rvalid`` is high for one cycle when the access is done, for writes too, at most 10 cycles after ``cfg_valid``.
+An access to spaces 0 to 2 must arrive in a cycle in which ``req_valid`` is low, and takes that slot down the pipeline. ``cfg_rvalid`` is high for one cycle when the access is done, for writes too: 8 cycles after ``cfg_valid`` for spaces 0 to 2 and 2 cycles after it for counters. ``cfg_rdata`` is valid only in that cycle. The slice outputs go low two cycles after its ``rst_n`` falls, and a copy at write-back in that cycle may still write its entry.

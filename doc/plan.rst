@@ -49,7 +49,7 @@ SRAM contents survive a reset and are random after power-up. Software must progr
 Time base
 ---------
 
-Each slice counts clock cycles in a 41-bit time counter ``T``. The top has no counter of its own and releases the slices from reset so that their counters follow ``T`` as defined here. ``T`` is 0 in the cycle that begins at the second rising edge of ``clk`` at which ``rst_n`` is sampled high, which is the first cycle after the synchronized main reset is released. It wraps after 2^41 cycles (about 41 minutes). The time of a copy, ``t``, is the value of ``T`` in the cycle in which the walker presents the copy's list word address to the list memory. A word held back by egress takes the cycle in which it finally issues. A slice holds its own counter delayed by its distance from the walker, so it sees the same ``t`` for a copy.
+Each slice counts clock cycles in a 41-bit time counter ``T``. The top has no counter of its own and releases the slices from reset so that their counters follow ``T`` as defined here. ``T`` is 0 in the cycle that begins at the second rising edge of ``clk`` at which ``rst_n`` is sampled high, which is the first cycle after the synchronized main reset is released. It wraps after 2^41 cycles (about 41 minutes). The time of a copy, ``t``, is the value of ``T`` in the cycle in which the walker presents the copy's list word address to the list memory. A word held back by egress takes the cycle in which it finally issues. Each slice leaves reset two cycles after ``T`` restarts and starts its counter at 2, so its counter equals ``T``. It derives the time of the copy in each stage from it.
 
 Policing
 --------
@@ -102,12 +102,12 @@ A bucket whose entry has age ``a >= code + 2`` (that is ``a >= u - 2``) is taken
 - Full means an idle time of at least ``2^(u+6) - 2^9 >= 32 U`` cycles, because ``u >= 4``. Since ``B <= 31 R``, the bucket has earned its burst.
 - Not full means an idle time below ``2^(u+7) = 128 U`` cycles, so ``e`` is exact.
 
-The age is read a few cycles before the copy's time is compared with the stamps. That shifts the idle time by at most eight cycles, far below the ``2^9`` cycles of margin in both bounds, so for every valid bucket the result does not depend on the exact cycle in which the age is read or cleared.
+A copy uses the age as it stands in cycle ``t + 3``, and a write clears the age at the end of cycle ``t + 9``. The age is therefore read a few cycles before the copy's time is compared with the stamps. That shifts the idle time by at most eight cycles, far below the ``2^9`` cycles of margin in both bounds, so for every valid bucket the result does not depend on the exact cycle in which the age is read or cleared.
 
 Forwarding
 ~~~~~~~~~~
 
-Copies of one flow or one subscriber can arrive on consecutive cycles. A state entry is read five cycles after the copy enters the slice and written six cycles after its read, so the next six copies read it before the write lands. The update stage therefore takes the tokens and stamps of the nearest earlier copy or write of the same entry at distance 1 to 6, and the memory word otherwise. A forwarded entry is never taken as full, and its elapsed time is 0 or 1 unit, because ``U >= 16`` cycles is longer than the forwarding distance.
+Copies of one flow or one subscriber can arrive on consecutive cycles. A state entry is read five cycles after the copy enters the slice and written six cycles after its read, so the next six copies read it before the write lands. The update stage therefore takes the tokens and stamps of the nearest earlier copy or write of the same entry at distance 1 to 6, and the memory word otherwise. A forwarded entry is never taken as full. Its elapsed time is computed from the forwarded stamps as for a memory word, which gives 0 or 1 unit, because ``U >= 16`` cycles is longer than the forwarding distance, unless the unit changed in between.
 
 A copy takes its profile index (flows) or its rate, burst and unit (subscribers) from the memory word that it reads. A software write that reaches the slice within six cycles ahead of a copy therefore gives that copy its tokens and stamps but not its new profile. Copies write back only tokens and stamps (through the register file's write mask), so the new profile index and subscriber parameters are never overwritten.
 
@@ -130,7 +130,7 @@ Software accesses to flow state, subscriber state and profiles enter the slice p
 Counters
 ~~~~~~~~
 
-Each slice counts packets (32 bits) and bytes (48 bits) for every class and color, 3 x ``NUM_CLASSES`` pairs in flip-flops. Each pair has its own clock gate, enabled in the cycle of an increment or a write. A read takes the whole 64-bit value in one cycle, so a carry cannot tear it.
+Each slice counts packets (32 bits) and bytes (48 bits) for every class and color, 3 x ``NUM_CLASSES`` pairs in flip-flops. Each counter has its own clock gate, enabled by an increment or a write of that counter. A copy is counted at the end of cycle ``t + 10``, and a counter access presented to the slice in cycle ``c`` acts at the end of cycle ``c + 1``. A read takes the whole 64-bit value in one cycle, so a carry cannot tear it.
 
 Top
 ---

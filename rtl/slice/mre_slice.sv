@@ -1,4 +1,4 @@
-// Policing slice: flow and subscriber bucket checks of each copy, with write-back, configuration slots and counters.
+// Policing slice that checks each copy against the buckets of its flow and subscriber.
 module mre_slice
   import mre_pkg::*;
 (
@@ -86,7 +86,7 @@ module mre_slice
   logic [6:0]                   new_kind;           // one-hot, or zero for an empty slot
   logic [FLOW_WIDTH-1:0]        new_flow;
   logic [SUB_WIDTH-1:0]         new_sub;
-  logic [6:0]                   kind [5:13];        // kind[e] is loaded at edge e, as the rest
+  logic [6:0]                   kind [5:13];        // stage e is loaded at edge e
   logic [FLOW_WIDTH-1:0]        flow [5:13];
   logic [SUB_WIDTH-1:0]         sub [5:13];
   logic [DESC_LENGTH_WIDTH-1:0] length [5:10];
@@ -212,8 +212,8 @@ module mre_slice
   assign new_sub = req_valid_q ? req_sub_q : cfg_addr_q[SUB_WIDTH-1:0];
 
   // SLOT PIPELINE
-  // Stage e is loaded at edge e of the pipeline table. Reset empties every
-  // stage, so nothing in flight writes back or leaves.
+  // Stage e is loaded at edge e after the descriptor's accept. Reset empties
+  // every stage, so nothing in flight writes back or leaves.
   always_ff @(posedge clk) begin
     if (reset) begin
       for (int stage = 5; stage <= 13; stage++) begin
@@ -257,8 +257,8 @@ module mre_slice
   // The memory is never read at the edge at which it writes the same entry.
   // That read belongs to the slot six behind the writer, which takes tokens
   // and stamps from the writer by forwarding anyway. Its other fields are
-  // rebuilt: they are those the writer read, unless a configuration write of
-  // the entry reached the memory in the six cycles before.
+  // rebuilt from what the writer read, or from a configuration write of the
+  // entry that reached the memory in the six cycles before.
   assign flow_collision = flow_access(new_kind) && flow_writer(kind[10]) && (new_flow == flow[10]);
   assign sub_collision = sub_access(new_kind) && sub_writer(kind[10]) && (new_sub == sub[10]);
 
@@ -729,7 +729,6 @@ module mre_slice
     end
   end
 
-  // Checked at every edge out of reset, in simulation and formal tools.
   always @(posedge clk) begin
     if (!reset) begin
       slot_beside_copy : assert (!(req_valid_q && cfg_slot_valid));

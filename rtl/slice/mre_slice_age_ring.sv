@@ -22,12 +22,12 @@ module mre_slice_age_ring #(
   // the read port adds it. A clear stamps the entry with the epoch after the
   // clear, so it never takes the step of an event that came before the clear.
 
-  // The read gives the age as it stands in the cycle of read_index, over three
-  // edges: the position and the epoch of that cycle are registered, sixteen
-  // groups are narrowed by the low position bits, then one group is picked and
-  // the owed step added. The ring moves on while this happens. The one entry
-  // that the step stage changes in the meantime then carries the registered
-  // epoch, so it owes nothing and reads right.
+  // The read gives the age as it stands in the cycle of read_index and takes
+  // three edges. The position and the epoch of that cycle are registered
+  // first, then sixteen groups are narrowed by the low position bits, and last
+  // one group is picked and the owed step added. The ring moves on meanwhile.
+  // The one entry that the step stage changes in that time then carries the
+  // registered epoch, so it owes nothing and reads right.
   localparam int GROUP_BITS = INDEX_WIDTH - 4;
 
   logic [ENTRIES-1:0][4:0] age;
@@ -108,6 +108,7 @@ module mre_slice_age_ring #(
 
   always_ff @(posedge clk) begin
     for (int position = 0; position < ENTRIES; position++) begin
+      // The epoch resets to 0 too, so no step is owed after a reset.
       if (reset) begin
         age[position] <= 5'd31;
         age_epoch[position] <= 1'b0;

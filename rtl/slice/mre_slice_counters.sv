@@ -90,7 +90,7 @@ module mre_slice_counters
         .gated_clk(bytes_clk)
       );
 
-      // A write and an increment of one counter in the same cycle: the write wins.
+      // A write wins over an increment of the same counter in the same cycle.
       always_ff @(posedge packets_clk) begin
         packet_count <= load_packets ? write_data[31:0] : packets_next;
       end

@@ -9,14 +9,14 @@ module mre_slice_time (
   output logic [4:0]  step_limit                     // ages below this step at the latest event
 );
 
-  // The top's T restarts two cycles before this reset is released (one register
-  // at the top, one at our input), so T is already 2 in our first cycle.
+  // The slice leaves reset two cycles after T restarts at 0 (one register at
+  // the top, one at the slice input), so T is 2 in its first cycle.
   localparam logic [40:0] TIME_AT_RELEASE = 41'd2;
 
   // A slot reaches the profile stage five cycles after its list word was read.
   localparam logic [40:0] SLOT_TIME_LAG = 41'd5;
 
-  logic [40:0] time_now;                             // equal to the top's T
+  logic [40:0] time_now;                             // T
   logic        step_event;
   logic [4:0]  event_limit;
 
