@@ -2,7 +2,7 @@
 package mre_pkg;
 
   // SIZING
-  localparam int NUM_CLASSES = 8;                    // traffic classes, 4 to 16
+  localparam int NUM_CLASSES = 4;                    // traffic classes, 4 to 16, set from the cell count
   localparam int NUM_SLICES = 4;
   localparam int CLASS_WIDTH = 4;
 
