@@ -1,0 +1,161 @@
+MRE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES := 4
+BUILD := $(MRE_ROOT)/build
+
+include $(MRE_ROOT)/flow/sources.mk
+
+# The platform's list is replaced, not extended, when given to make, so it
+# is repeated here in full. DFFHQx4 has no scan twin, and RVT is kept for
+# the clock gate that the RTL instantiates.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
+
+SLICE_STAGE ?= 3_place
+TIMING_STAGE ?= 3_place
+OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
+
+# LEVELS
+slice_config := $(MRE_ROOT)/flow/mre_slice/config.mk
+top_config := $(MRE_ROOT)/flow/mre_top/config.mk
+slice_work := $(BUILD)/flow_slice
+top_work := $(BUILD)/flow_top
+slice_results := $(slice_work)/results/asap7/mre_slice/base
+top_results := $(top_work)/results/asap7/mre_top/base
+slice_views := $(slice_work)/views
+
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$($(1)_config) WORK_HOME=$($(1)_work) MRE_ROOT=$(MRE_ROOT) \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+  RTL_ROOT=$(abspath $(RTL_ROOT)) SLICE_UNITS='$(abspath $(SLICE_UNITS))' TOP_UNITS='$(abspath $(TOP_UNITS))' \
+  SLICE_VIEWS=$(slice_views)
+
+# CONTENT STAMPS
+# A stamp holds the digest of a stage's inputs and is rewritten only when
+# that digest changes, so that a touched but unchanged file redoes nothing.
+section = awk '/^\# [A-Z ]+$$/ { keep = ($$0 == "\# $(2)") } keep' $(1)
+
+define digest
+	@mkdir -p $(dir $@)
+	@{ $(1); } | sha1sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $@) changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+settings = $(call section,flow/common.mk,$(2)); $(call section,flow/mre_$(1)/config.mk,$(2))
+
+$(slice_work)/stamps/netlist: FORCE
+	$(call digest,cat $(addprefix $(RTL_ROOT)/,$(SLICE_SOURCES)) flow/sources.mk; $(call settings,slice,DESIGN); $(call settings,slice,LIBRARIES); $(call settings,slice,SYNTHESIS); echo '$(DONT_USE_CELLS)')
+
+$(top_work)/stamps/netlist: FORCE
+	$(call digest,cat $(addprefix $(RTL_ROOT)/,$(TOP_SOURCES)) flow/sources.mk; $(call settings,top,DESIGN); $(call settings,top,LIBRARIES); $(call settings,top,SYNTHESIS); echo '$(DONT_USE_CELLS)')
+
+%/stamps/synth: FORCE
+	$(call digest,cat constraints/*.sdc flow/tcl/setup.tcl)
+
+$(slice_work)/stamps/floorplan: FORCE
+	$(call digest,$(call settings,slice,FLOORPLAN); cat flow/tcl/pins.tcl flow/tcl/pins_slice.tcl flow/tcl/macros_slice.tcl flow/tcl/pdn_slice.tcl flow/tcl/scan_insert.tcl)
+
+$(top_work)/stamps/floorplan: FORCE
+	$(call digest,$(call settings,top,FLOORPLAN); cat flow/tcl/pins.tcl flow/tcl/pins_top.tcl flow/tcl/macros_top.tcl flow/tcl/pdn_top.tcl flow/tcl/scan_insert.tcl)
+
+$(slice_work)/stamps/place: FORCE
+	$(call digest,$(call settings,slice,PLACEMENT); cat flow/tcl/global_place.tcl flow/tcl/scan_stitch.tcl flow/tcl/supplies.tcl)
+
+$(top_work)/stamps/place: FORCE
+	$(call digest,$(call settings,top,PLACEMENT); cat flow/tcl/global_place.tcl flow/tcl/scan_stitch.tcl flow/tcl/supplies.tcl)
+
+$(slice_work)/stamps/cts: FORCE
+	$(call digest,$(call settings,slice,CLOCK TREE); cat flow/tcl/clock.tcl)
+
+$(top_work)/stamps/cts: FORCE
+	$(call digest,$(call settings,top,CLOCK TREE); cat flow/tcl/clock.tcl)
+
+# STAGES
+define stages
+$($(1)_results)/1_2_yosys.v: $($(1)_work)/stamps/netlist | $(2)
+	+$(call orfs,$(1)) do-yosys-canonicalize do-yosys
+
+$($(1)_results)/1_synth.odb: $($(1)_results)/1_2_yosys.v $($(1)_work)/stamps/synth $(2)
+	cp $(MRE_ROOT)/constraints/mre_$(1).sdc $($(1)_results)/1_2_yosys.sdc
+	+$(call orfs,$(1)) do-1_synth
+
+$($(1)_results)/2_floorplan.odb: $($(1)_results)/1_synth.odb $($(1)_work)/stamps/floorplan
+	+$(call orfs,$(1)) do-floorplan
+
+$($(1)_results)/3_3_place_gp.odb: $($(1)_results)/2_floorplan.odb $($(1)_work)/stamps/place
+	+$(call orfs,$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$($(1)_results)/3_place.odb: $($(1)_results)/3_3_place_gp.odb
+	+$(call orfs,$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$($(1)_results)/4_cts.odb: $($(1)_results)/3_place.odb $($(1)_work)/stamps/cts
+	+$(call orfs,$(1)) do-cts
+
+.PHONY: $(1)-netlist $(1)-synth $(1)-floorplan $(1)-global-place $(1)-place $(1)-cts
+$(1)-netlist: $($(1)_results)/1_2_yosys.v
+$(1)-synth: $($(1)_results)/1_synth.odb
+$(1)-floorplan: $($(1)_results)/2_floorplan.odb
+$(1)-global-place: $($(1)_results)/3_3_place_gp.odb
+$(1)-place: $($(1)_results)/3_place.odb
+$(1)-cts: $($(1)_results)/4_cts.odb
+
+# checks and reports on the level's latest database of a stage
+.PHONY: $(1)-check-floorplan $(1)-timing
+$(1)-check-floorplan:
+	+$(call orfs,$(1)) CHECK_ODB=$($(1)_results)/3_place.odb RUN_SCRIPT=$(MRE_ROOT)/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan run
+
+$(1)-timing:
+	+$(call orfs,$(1)) REPORT_ODB=$($(1)_results)/$$(TIMING_STAGE).odb REPORT_MODE=func \
+	  RUN_SCRIPT=$(MRE_ROOT)/flow/tcl/report_timing.tcl RUN_LOG_NAME_STEM=timing_func run
+	+$(call orfs,$(1)) REPORT_ODB=$($(1)_results)/$$(TIMING_STAGE).odb REPORT_MODE=shift \
+	  RUN_SCRIPT=$(MRE_ROOT)/flow/tcl/report_timing.tcl RUN_LOG_NAME_STEM=timing_shift run
+endef
+
+slice_view_files := $(slice_views)/mre_slice.lef $(slice_views)/mre_slice_slow.lib $(slice_views)/mre_slice_fast.lib
+
+$(eval $(call stages,slice,))
+$(eval $(call stages,top,$(slice_view_files)))
+
+# SLICE VIEWS
+# Each corner is written in a session of its own, because with both loaded
+# the fast view takes the slow corner's clock-to-output.
+$(slice_views)/mre_slice_%.lib: $(slice_results)/$(SLICE_STAGE).odb flow/tcl/abstract.tcl
+	@mkdir -p $(slice_views)
+	+$(call orfs,slice) CORNERS=$* VIEW_SOURCE=$(SLICE_STAGE) \
+	  RUN_SCRIPT=$(MRE_ROOT)/flow/tcl/abstract.tcl RUN_LOG_NAME_STEM=abstract_$* run
+
+$(slice_views)/mre_slice.lef: $(slice_views)/mre_slice_slow.lib
+
+.PHONY: slice-views
+slice-views: $(slice_view_files)
+
+# CHECKS
+.PHONY: cell-count check-macros
+cell-count:
+	tclsh scripts/cell_count.tcl $(slice_results)/1_2_yosys.v $(wildcard $(top_results)/1_2_yosys.v)
+
+check-macros:
+	tclsh scripts/check_macros.tcl $(wildcard $(slice_results)/1_2_yosys.v $(slice_results)/6_final.v $(top_results)/1_2_yosys.v $(top_results)/6_final.v)
+
+# CI
+# The slice from a clean build through global placement, in a flow variant
+# of its own with the placer's timing and routability modes off, for time.
+# It fails on an illegal macro, on a constraint that matches nothing or
+# leaves an endpoint unconstrained in either mode, and on a supply pin off
+# the grid.
+ci_results := $(slice_work)/results/asap7/mre_slice/ci
+ci_orfs = $(call orfs,slice) FLOW_VARIANT=ci GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
+
+.PHONY: ci-flow
+ci-flow:
+	rm -rf $(ci_results)
+	+$(ci_orfs) do-yosys-canonicalize do-yosys do-1_synth do-floorplan \
+	  do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	tclsh scripts/check_macros.tcl $(ci_results)/1_2_yosys.v
+	+$(ci_orfs) CHECK_ODB=$(ci_results)/3_3_place_gp.odb CHECK_SDC=$(MRE_ROOT)/constraints/mre_slice.func.sdc \
+	  RUN_SCRIPT=$(MRE_ROOT)/scripts/check_flow.tcl RUN_LOG_NAME_STEM=check_flow_func run
+	+$(ci_orfs) CHECK_ODB=$(ci_results)/3_3_place_gp.odb CHECK_SDC=$(MRE_ROOT)/constraints/mre_slice.shift.sdc \
+	  RUN_SCRIPT=$(MRE_ROOT)/scripts/check_flow.tcl RUN_LOG_NAME_STEM=check_flow_shift run

@@ -1,0 +1,39 @@
+# REPORTS
+# The flow's own timing reports replace the stock metrics, which cost
+# half a minute a stage.
+export SKIP_REPORT_METRICS = 1
+
+# LIBRARIES
+export PLATFORM = asap7
+export ASAP7_USE_VT = LVT SLVT RVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LIBS = $(MACRO_LIBS) $(BLOCK_SLOW_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(BLOCK_SLOW_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(BLOCK_FAST_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SLANG_ARGS = --no-implicit-memories
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+export POST_SYNTH_TCL = $(MRE_ROOT)/flow/tcl/setup.tcl
+
+# FLOORPLAN
+export POST_FLOORPLAN_TCL = $(MRE_ROOT)/flow/tcl/scan_insert.tcl
+export MIN_ROUTING_LAYER = M2
+
+# PLACEMENT
+export POST_GLOBAL_PLACE_TCL = $(MRE_ROOT)/flow/tcl/global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(MRE_ROOT)/flow/tcl/supplies.tcl
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(MRE_ROOT)/flow/tcl/clock.tcl
+export MRE_SDC_FILE = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 20

@@ -1,0 +1,29 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# TIMING VIEW
+# The view is written without the ports' driving cell, which the tool would
+# otherwise count into every arc, and with one corner loaded.
+set source $::env(VIEW_SOURCE)
+set corner $::env(CORNERS)
+set sdc [open $::env(RESULTS_DIR)/$source.sdc]
+set view_sdc [open $::env(RESULTS_DIR)/view_$corner.sdc w]
+foreach line [split [read $sdc] \n] {
+  if {![string match set_driving_cell* $line]} {
+    puts $view_sdc $line
+  }
+}
+close $sdc
+close $view_sdc
+
+load_design $source.odb view_$corner.sdc
+if {[string index $source 0] >= 4} {
+  set_propagated_clock [all_clocks]
+}
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name mre_slice_$corner $::env(SLICE_VIEWS)/mre_slice_$corner.lib
+
+# ABSTRACT
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(SLICE_VIEWS)/mre_slice.lef
+}

@@ -1,0 +1,3 @@
+# SUPPLIES
+# Cells added by this stage join the grid.
+global_connect
