@@ -104,7 +104,7 @@ $(1)-cts: $($(1)_results)/4_cts.odb
 # checks and reports on the level's latest database of a stage
 .PHONY: $(1)-check-floorplan $(1)-timing
 $(1)-check-floorplan:
-	+$(call orfs,$(1)) CHECK_ODB=$($(1)_results)/3_place.odb RUN_SCRIPT=$(MRE_ROOT)/scripts/check_floorplan.tcl \
+	+$(call orfs,$(1)) CHECK_ODB=$(or $(CHECK_PLACED),$($(1)_results)/3_place.odb) RUN_SCRIPT=$(MRE_ROOT)/scripts/check_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=check_floorplan run
 
 $(1)-timing:

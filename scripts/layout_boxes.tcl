@@ -22,6 +22,9 @@ foreach inst [$block getInsts] {
 }
 
 foreach term [$block getBTerms] {
+  if {[$term getSigType] in {POWER GROUND}} {
+    continue
+  }
   foreach pin [$term getBPins] {
     set box [$pin getBBox]
     puts $out "pin [$term getName] [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}] [expr {[$box xMax] / double($units)}] [expr {[$box yMax] / double($units)}]"
