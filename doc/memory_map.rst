@@ -19,7 +19,7 @@ instance                     macro               words  contents                
 
 B runs from 0 to 7, K (the slice) and N (the flow bank) from 0 to 3. The row inside a macro is the low bits of the index: group[7:0], word[7:0], flow[6:0], subscriber[6:0] and profile[6:0]. Flows and subscribers are numbered within their slice, so the engine's flow f of lane K is flow f of slice K.
 
-No macro is the withdrawn shape. ``scripts/check_macros.py`` reads each netlist and fails on any macro that is not one of the four released shapes above.
+No macro is the withdrawn shape. ``scripts/check_macros.tcl`` reads each netlist and fails on any macro that is not one of the four released shapes above.
 
 Software addresses
 ------------------

@@ -30,7 +30,7 @@ bucket depth       20-bit token counts, at most 1,048,575      bytes
 Memories
 --------
 
-Every memory is a released macro behind a wrapper in ``rtl/mem``. The flow's setup script refuses any other macro shape, and ``scripts/check_macros.py`` fails on any netlist that instantiates one.
+Every memory is a released macro behind a wrapper in ``rtl/mem``. The flow's setup script refuses any other macro shape, and ``scripts/check_macros.tcl`` fails on any netlist that instantiates one.
 
 ===================  ==================  ====================  =====  =====
 memory               wrapper             macro                 count  where

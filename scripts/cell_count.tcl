@@ -1,5 +1,4 @@
 #!/usr/bin/env tclsh
-# Usage: tclsh scripts/cell_count.tcl SLICE_NETLIST [TOP_NETLIST]
 
 proc read_netlist {path} {
   set modules {}

@@ -1,4 +1,3 @@
-# Usage (in the flow's environment): CHECK_ODB=placed.odb openroad check_floorplan.tcl
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 set design [$block getName]
@@ -57,9 +56,15 @@ if {[info exists utilization_range]} {
 }
 
 # KEEP-OUTS
-# No standard cell within the rows' halo of a macro.
+# No row, and no standard cell that stands on a row, within the rows' halo
+# of a macro. Cells of a global placement stand between rows and are left
+# to legalization.
 set halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * $units)}]
 set halo_y [expr {round($::env(MACRO_ROWS_HALO_Y) * $units)}]
+set row_heights {}
+foreach row [$block getRows] {
+  dict set row_heights [[$row getBBox] yMin] 1
+}
 set intruders 0
 foreach macro $macros {
   set box [$macro getBBox]
@@ -67,11 +72,23 @@ foreach macro $macros {
   set y0 [expr {[$box yMin] - $halo_y}]
   set x1 [expr {[$box xMax] + $halo_x}]
   set y1 [expr {[$box yMax] + $halo_y}]
+  foreach row [$block getRows] {
+    set area [$row getBBox]
+    if {[$area xMax] > $x0 && [$area xMin] < $x1 && [$area yMax] > $y0 && [$area yMin] < $y1} {
+      incr intruders
+      if {$intruders <= 5} {
+        puts "     row [$row getName] inside the keep-out of [$macro getName]"
+      }
+    }
+  }
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
       continue
     }
     set cell [$inst getBBox]
+    if {![dict exists $row_heights [$cell yMin]]} {
+      continue
+    }
     if {[$cell xMax] > $x0 && [$cell xMin] < $x1 && [$cell yMax] > $y0 && [$cell yMin] < $y1} {
       incr intruders
       if {$intruders <= 5} {
@@ -80,7 +97,7 @@ foreach macro $macros {
     }
   }
 }
-check [expr {$intruders == 0}] "keep-outs: $intruders standard cells within $::env(MACRO_ROWS_HALO_X) x $::env(MACRO_ROWS_HALO_Y) um of a macro"
+check [expr {$intruders == 0}] "keep-outs: $intruders rows or standard cells within $::env(MACRO_ROWS_HALO_X) x $::env(MACRO_ROWS_HALO_Y) um of a macro"
 
 # PIN SIDES
 proc edge_of {bterm} {

@@ -1,4 +1,3 @@
-# Usage (in the flow's environment): CHECK_ODB=placed.odb CHECK_SDC="a.sdc b.sdc" openroad check_flow.tcl
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(CHECK_ODB)

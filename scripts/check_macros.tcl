@@ -1,5 +1,4 @@
 #!/usr/bin/env tclsh
-# Usage: tclsh scripts/check_macros.tcl NETLIST...
 
 # RELEASED SHAPES
 # The release withdrew the 256-word 1R1W register file. Of the register

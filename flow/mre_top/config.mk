@@ -19,9 +19,9 @@ export BLOCK_FAST_LIBS = $(SLICE_VIEWS)/mre_slice_fast.lib
 # between them, and two slice rows with a 10 um channel. The core stops
 # 1.08 um short of the die edge so that the grid's straps keep clear of
 # the pins.
-export DIE_AREA = 0 0 276.624 381.51
-export CORE_AREA = 1.08 1.08 275.544 380.43
-export CENTRE_COLUMN = 103.312 173.312
+export DIE_AREA = 0 0 262.8 351.27
+export CORE_AREA = 1.08 1.08 261.72 350.19
+export CENTRE_COLUMN = 96.4 166.4
 export FOOTPRINT_TCL = $(MRE_ROOT)/flow/tcl/pins_top.tcl
 export MACRO_PLACEMENT_TCL = $(MRE_ROOT)/flow/tcl/macros_top.tcl
 export MACRO_ROWS_HALO_X = 1.0

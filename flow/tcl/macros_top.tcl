@@ -1,6 +1,9 @@
 # SLICES
 # One slice in each corner, mirrored on the east side so that every
-# slice's pin edge faces the centre column.
+# slice's pin edge faces the centre column. The slices reach the die edge,
+# outside the core, where place_macro refuses them, so they are placed in
+# the database. The north row sits on the 0.048 um M4 grid, so that the
+# slice pins stay on the top's tracks.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -10,12 +13,14 @@ set slice_master [[ord::get_db] findMaster mre_slice]
 set slice_width [expr {[$slice_master getWidth] / double($units)}]
 set slice_height [expr {[$slice_master getHeight] / double($units)}]
 set east [expr {$die_width - $slice_width}]
-set north [expr {$die_height - $slice_height}]
+set north [expr {0.048 * floor(($die_height - $slice_height) / 0.048)}]
 
-place_macro -macro_name u_slice0 -location [list 0 $north] -orientation R0
-place_macro -macro_name u_slice1 -location [list 0 0] -orientation R0
-place_macro -macro_name u_slice2 -location [list $east 0] -orientation MY
-place_macro -macro_name u_slice3 -location [list $east $north] -orientation MY
+foreach {name x y orientation} [list u_slice0 0 $north R0 u_slice1 0 0 R0 u_slice2 $east 0 MY u_slice3 $east $north MY] {
+  set slice [$block findInst $name]
+  $slice setOrient $orientation
+  $slice setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+  $slice setPlacementStatus FIRM
+}
 
 # MEMORIES
 # The list banks stand as two columns of four around a spine on the centre
