@@ -77,7 +77,7 @@ APB
 
 The APB slave follows AMBA APB with wait states and error response. Every access ends with ``apb_pready``. Addresses are byte addresses of 32-bit words, and ``apb_paddr[1:0]`` is ignored. An access to an address that is not in the map below ends with ``apb_pslverr`` and has no effect.
 
-Each access crosses to the ``clk`` domain and back, so it takes several APB cycles. A pending access to the group table, the list, a profile or a state entry pauses the walker for one cycle, so an access never waits behind traffic for more than a few cycles. A write of a SHAPER register also pauses the walker for one cycle, the cycle after the register changes, because the shaper registers its sum of shares a cycle ahead.
+Each access crosses to the ``clk`` domain and back, so it takes several APB cycles. A pending access to the group table, the list, a profile or a state entry pauses the walker for one cycle, so an access never waits behind traffic for more than a few cycles. A write of a SHAPER register also pauses the walker for one cycle, the cycle after the register changes, because the shaper registers its sum of shares a cycle ahead. While both domains run, an access completes within 12 APB cycles of its setup phase.
 
 64-bit words
 ~~~~~~~~~~~~

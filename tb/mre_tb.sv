@@ -136,6 +136,7 @@ module mre_tb;
   longint copy_cycle_of [MAX_DESCRIPTORS];
   bit desc_optional [MAX_DESCRIPTORS];
   int accepted_count;
+  int accepted_by_class [16];
   int port_sequence [4][$];
   int last_id [4];
   longint delivered_total;
@@ -404,6 +405,7 @@ module mre_tb;
     id = accepted_count;
     if (id >= MAX_DESCRIPTORS) fail("bench: too many descriptors in one run");
     accepted_count++;
+    accepted_by_class[desc_class(data)]++;
     desc_store[id] = data;
     accept_cycle[id] = cycle;
     desc_optional[id] = reset_window || loose_mode;
@@ -942,7 +944,9 @@ module mre_tb;
   endtask
 
   task automatic program_green_list(int first, int last);
-    for (int index = first; index <= last; index++) write_list(index, green_list_word(index));
+    for (int index = first; index <= last; index++) begin
+      if (!list_programmed[index % NUM_LIST_WORDS]) write_list(index % NUM_LIST_WORDS, green_list_word(index % NUM_LIST_WORDS));
+    end
   endtask
 
   // Groups over the green list words 0 to 36, 2046 and 2047.
@@ -963,8 +967,7 @@ module mre_tb;
 
   task automatic program_mixed_groups();
     program_green_list(16, 36);
-    program_green_list(2046, 2047);
-    if (!list_programmed[0]) write_list(0, green_list_word(0));
+    program_green_list(2046, 2048);
     write_group(GROUP_MIXED + 0, group_entry(1'b1, 3, 1, 0, 2, 16));
     write_group(GROUP_MIXED + 1, group_entry(1'b1, 1, 4, 2, 0, 20));
     write_group(GROUP_MIXED + 2, group_entry(1'b1, 0, 0, 0, 5, 24));
@@ -973,6 +976,59 @@ module mre_tb;
     write_group(GROUP_MIXED + 5, group_entry(1'b1, 3, 2, 1, 3, 2046));
     write_group(GROUP_DISABLED, group_entry(1'b0, 1, 1, 1, 1, 16));
     write_group(GROUP_EMPTY, group_entry(1'b1, 0, 0, 0, 0, 16));
+  endtask
+
+  // Four-word groups across each list bank boundary, so every bank sees every address bit at both values,
+  // on group entries that do the same for both group tables.
+  localparam int GROUP_SPREAD[8] = '{'h0FF, 'h055, 'h0AA, 'h0F0, 'h100, 'h1FF, 'h155, 'h1AA};
+  localparam int SPREAD_COUNTS[8][4] = '{'{4, 4, 4, 4}, '{4, 1, 0, 3}, '{1, 4, 3, 0}, '{0, 2, 4, 1},
+                                         '{3, 0, 1, 4}, '{4, 3, 2, 1}, '{1, 1, 1, 4}, '{2, 4, 0, 0}};
+  localparam int GROUP_LONG = 'h1E0;                 // 31 words on lane 0
+
+  task automatic program_spread_groups();
+    int base;
+    for (int bank = 1; bank <= 8; bank++) begin
+      base = (256 * bank - 2) % NUM_LIST_WORDS;
+      program_green_list(base, base + 3);
+      write_group(GROUP_SPREAD[bank - 1], group_entry(1'b1, SPREAD_COUNTS[bank - 1][0], SPREAD_COUNTS[bank - 1][1],
+                                                     SPREAD_COUNTS[bank - 1][2], SPREAD_COUNTS[bank - 1][3], base));
+    end
+    program_green_list(0, 30);
+    write_group(GROUP_LONG, group_entry(1'b1, 31, 0, 1, 30, 0));
+  endtask
+
+  // A word and its neighbours across each address bit hold different contents, so a stuck or swapped
+  // address bit of a macro shows as aliasing.
+  localparam int ALIAS_ROW = 'h5A;
+
+  task automatic check_list_aliasing(int bank);
+    logic [63:0] word;
+    int index;
+    for (int bit_index = -1; bit_index < 8; bit_index++) begin
+      index = 256 * bank + ((bit_index < 0) ? ALIAS_ROW : (ALIAS_ROW ^ (1 << bit_index)));
+      write_list(index, green_list_word(index));
+    end
+    for (int bit_index = -1; bit_index < 8; bit_index++) begin
+      index = 256 * bank + ((bit_index < 0) ? ALIAS_ROW : (ALIAS_ROW ^ (1 << bit_index)));
+      read64(ADDR_LIST + 16'(8 * index), word);
+      if (word != list_shadow[index]) fail($sformatf("list word %0d reads %h, written %h", index, word, list_shadow[index]));
+    end
+  endtask
+
+  task automatic check_group_aliasing();
+    int index;
+    for (int table_index = 0; table_index < 2; table_index++) begin
+      for (int bit_index = -1; bit_index < 8; bit_index++) begin
+        index = 256 * table_index + ((bit_index < 0) ? ALIAS_ROW : (ALIAS_ROW ^ (1 << bit_index)));
+        write_group(index, group_entry(1'b0, bit_index + 1, table_index, 3, 4, index));
+      end
+    end
+    for (int table_index = 0; table_index < 2; table_index++) begin
+      for (int bit_index = -1; bit_index < 8; bit_index++) begin
+        index = 256 * table_index + ((bit_index < 0) ? ALIAS_ROW : (ALIAS_ROW ^ (1 << bit_index)));
+        expect_read(ADDR_GROUP + 16'(4 * index), group_shadow[index], '1, "group entry near an aliasing row");
+      end
+    end
   endtask
 
   // WAITS
@@ -1303,24 +1359,29 @@ module mre_tb;
     real expected_copies;
     logic [31:0] value;
     logic [63:0] word;
-    longint sent_before [2];
+    longint sent_before [4];
+    longint drops_start;
     profile_t hold;
 
     program_green_state();
     program_one_word_groups();
     for (int c = 0; c < 4; c++) write_shaper(c, 64, 2048);
+    write_group(GROUP_DISABLED, group_entry(1'b0, 1, 1, 1, 1, 0));
+    write_group(GROUP_EMPTY, group_entry(1'b1, 0, 0, 0, 0, 0));
     write_profile(2, 9, green_profile());
     write_sub(3, 50, green_bucket(), 12345);
+    write_profile(1, 9, green_profile());
     write_flow(1, 300, 9, 4321, 8765);
     set_enable(1'b1);
-    for (int c = 0; c < 4; c++) feed(c, '{0, 1, 2, 3, 4, 5, 6, 7});
+    for (int c = 0; c < 4; c++) feed(c, '{0, 1, 2, 3, 4, 5, 6, 7, GROUP_DISABLED, GROUP_EMPTY});
     cycles(200);
 
-    // Each access to a table or state memory, and each SHAPER write, pauses the walker for one cycle.
+    // Each access to a table or state memory, each SHAPER write and each dropped group costs the walker a cycle.
     apb_worst = 0;
     pauses = 0;
     start_cycle = now_t;
     copies_start = delivered_total;
+    drops_start = drop_group_model;
     for (int round = 0; round < ROUNDS; round++) begin
       write_list(2040 + round, green_list_word(2040 + round));
       write_group(500 + round, group_entry(1'b1, 1, 1, 1, 1, 2040 + round));
@@ -1346,6 +1407,7 @@ module mre_tb;
       expect_read(ADDR_PARAMS, 32'(NUM_CLASSES), 32'h1F, "PARAMS in the stream");
       pauses += 4;
     end
+    pauses += int'(drop_group_model - drops_start);
     expected_copies = 4.0 * real'(now_t - start_cycle - pauses) - 16.0;
     $display("APB accesses inside the stream took at most %0d APB cycles, bound %0d; %0d copies in %0d cycles with %0d pauses",
              apb_worst, APB_BOUND, delivered_total - copies_start, now_t - start_cycle, pauses);
@@ -1356,41 +1418,73 @@ module mre_tb;
     drain(2000);
     check_counters('{0, 1, 2, 3});
 
+    // DROPPED GROUPS WHILE THE WALKER PAUSES
+    feed(0, '{GROUP_DISABLED, GROUP_EMPTY});
+    feed(1, '{GROUP_EMPTY, GROUP_DISABLED});
+    for (int index = 0; index < 12; index++) write_list(2030 + index % 4, {random32(), random32()});
+    drain(500);
+    check_drops();
+
     // STATE WRITES INTO A STREAM OF COPIES OF THE SAME ENTRY
-    // Every copy is red until a write refills the flow or the subscriber. Wherever the slot falls, exactly the
-    // written tokens pass, because the units are too long to refill.
+    // Every copy is red until a write refills its flow or subscriber. Wherever the slot falls, exactly the
+    // written tokens pass, because the units are too long to refill. A write to a subscriber or flow of the
+    // same index as the limiting entry must not reach the stream.
     hold.committed = bucket(20, 8, 121, 1000);
     hold.peak = bucket(20, 8, 121, 1000);
-    write_profile(0, 30, hold);
-    write_flow(0, 470, 30, 0, 0);
-    write_sub(1, 110, hold.committed, 0);
-    write_list(2045, {list_entry(0, 0), list_entry(0, 0), list_entry(GREEN_FLOWS[1], 110), list_entry(470, GREEN_SUBS[0])});
-    write_group(510, group_entry(1'b1, 1, 1, 0, 0, 2045));
-    for (int port = 0; port < 2; port++) sent_before[port] = delivered_port[port];
+    for (int slice = 0; slice < 4; slice++) begin
+      write_profile(slice, 30, hold);
+      write_flow(slice, 110, 30, 0, 0);
+      write_flow(slice, 111, 0, BURST_CAP, BURST_CAP);
+      write_sub(slice, 111, hold.committed, 0);
+    end
+    write_list(2044, {4{list_entry(110, GREEN_SUBS[0])}});
+    write_list(2045, {4{list_entry(111, 111)}});
+    write_group(509, group_entry(1'b1, 1, 1, 1, 1, 2044));
+    write_group(510, group_entry(1'b1, 1, 1, 1, 1, 2045));
     loose_mode = 1'b1;
     feed_length_min = 100;
     feed_length_max = 100;
-    feed(0, '{510});
-    cycles(100);
-    write_flow(0, 470, 30, 1000, 1000);
-    cycles(100);
-    write_sub(1, 110, hold.committed, 500);
-    cycles(100);
-    feed_on[0] = 1'b0;
-    wait_offers_taken(100);
-    cycles(40);
-    flush_optional();
-    loose_mode = 1'b0;
-    $display("state writes into a stream let %0d and %0d copies pass", delivered_port[0] - sent_before[0],
-             delivered_port[1] - sent_before[1]);
-    if (delivered_port[0] - sent_before[0] != 10 || delivered_port[1] - sent_before[1] != 5) begin
-      fail($sformatf("state writes into a stream let %0d and %0d copies pass, expected 10 and 5",
-                     delivered_port[0] - sent_before[0], delivered_port[1] - sent_before[1]));
+    for (int round = 0; round < 2; round++) begin
+      for (int port = 0; port < 4; port++) sent_before[port] = delivered_port[port];
+      feed(0, '{509 + round});
+      cycles(60);
+      for (int slice = 0; slice < 4; slice++) begin
+        if (round == 0) begin
+          write_sub(slice, 110, hold.committed, 700);
+          read64(flow_address(slice, 110), word);
+          if (word[39:0] != 40'd0) fail($sformatf("flow 110 of slice %0d reads %h while its copies are red", slice, word));
+        end
+        else write_flow(slice, 111, 0, BURST_CAP, BURST_CAP);
+      end
+      cycles(60);
+      for (int port = 0; port < 4; port++) begin
+        if (delivered_port[port] != sent_before[port]) fail($sformatf("port %0d sent a copy of an empty entry", port));
+      end
+      for (int slice = 0; slice < 4; slice++) begin
+        if (round == 0) write_flow(slice, 110, 30, 1000, 1000);
+        else write_sub(slice, 111, hold.committed, 500);
+      end
+      cycles(60);
+      feed_on[0] = 1'b0;
+      wait_offers_taken(100);
+      cycles(40);
+      flush_optional();
+      $display("state writes into a stream let %0d, %0d, %0d and %0d copies pass", delivered_port[0] - sent_before[0],
+               delivered_port[1] - sent_before[1], delivered_port[2] - sent_before[2], delivered_port[3] - sent_before[3]);
+      for (int port = 0; port < 4; port++) begin
+        if (delivered_port[port] - sent_before[port] != ((round == 0) ? 10 : 5)) begin
+          fail($sformatf("state writes into a stream let %0d copies pass on port %0d, expected %0d",
+                         delivered_port[port] - sent_before[port], port, (round == 0) ? 10 : 5));
+        end
+      end
     end
-    read64(flow_address(0, 470), word);
-    if (word[39:0] != 40'd0) fail($sformatf("flow 470 of slice 0 reads %h after its written tokens were spent", word));
-    read64(sub_address(1, 110), word);
-    if (word[19:0] != 20'd0) fail($sformatf("subscriber 110 of slice 1 reads %h after its written tokens were spent", word));
+    loose_mode = 1'b0;
+    for (int slice = 0; slice < 4; slice++) begin
+      read64(flow_address(slice, 110), word);
+      if (word[39:0] != 40'd0) fail($sformatf("flow 110 of slice %0d reads %h after its written tokens were spent", slice, word));
+      read64(sub_address(slice, 111), word);
+      if (word[19:0] != 20'd0) fail($sformatf("subscriber 111 of slice %0d reads %h after its written tokens were spent", slice, word));
+    end
   endtask
 
   // Exact colors of back-to-back copies of one flow and one subscriber, over multi-word groups.
@@ -1405,7 +1499,7 @@ module mre_tb;
 
   function automatic int police_sub(int lane, int index);
     case (lane)
-      0: return 1;
+      0: return (index == 1 || index == 3) ? 5 : 1;
       1: return 2;
       2: return (index == 2 || index == 3) ? 4 : 1;
       default: return 3;
@@ -1443,11 +1537,17 @@ module mre_tb;
     localparam int GROUP_D = 33;
     localparam int GROUP_E = 34;
     localparam int GROUP_F = 35;
+    localparam int GROUP_LARGE = 36;
+    profile_t deep;
+    bucket_t deep_sub;
     profile_t exact;
     profile_t tight;
     profile_t loose;
     int used [4];
 
+    deep.committed = bucket(0, 13, 73, 20000);
+    deep.peak = bucket(0, 13, 120, 40000);
+    deep_sub = bucket(0, 13, 100, 30000);
     exact.committed = bucket(0, 0, 50, 2);
     exact.peak = bucket(0, 0, 100, 4);
     tight.committed = bucket(0, 0, 124, 4);
@@ -1465,6 +1565,7 @@ module mre_tb;
       end
     end
     write_sub(0, 1, green_bucket(), BURST_CAP);
+    write_sub(0, 5, bucket(0, 2, 70, 20), 280);
     write_sub(1, 2, bucket(0, 2, 77, 10), 308);
     write_sub(2, 1, green_bucket(), BURST_CAP);
     write_sub(2, 4, bucket(0, 2, 70, 20), 280);
@@ -1488,6 +1589,17 @@ module mre_tb;
       write_list(90 + index, {list_entry(53, 12), list_entry(52, 1), list_entry(51, 10), list_entry(50, 1)});
     end
     write_group(GROUP_F, group_entry(1'b1, 6, 6, 6, 6, 90));
+
+    // deep buckets, drained across the middle of the token range
+    for (int slice = 0; slice < 4; slice++) begin
+      write_profile(slice, 4, deep);
+      write_flow(slice, 300 + slice, 4, 0, 0);
+      write_sub(slice, 20 + slice, deep_sub, 0);
+    end
+    for (int index = 0; index < 8; index++) begin
+      write_list(100 + index, {list_entry(303, 23), list_entry(302, 22), list_entry(301, 21), list_entry(300, 20)});
+    end
+    write_group(GROUP_LARGE, group_entry(1'b1, 8, 8, 8, 8, 100));
     write_group(GROUP_E, group_entry(1'b1, 0, 0, 0, 0, 60));
     set_enable(1'b1);
 
@@ -1525,6 +1637,8 @@ module mre_tb;
     // Six copies inside one unit meet each bucket at exactly their length.
     offer_aligned(make_descriptor(CLASS_CODE, 25, GROUP_F), 16, 1);
     drain(500);
+    repeat (5) offer(make_descriptor(CLASS_CODE, 16383, GROUP_LARGE));
+    drain(500);
     trace_window = 1'b0;
     if (color_seen[YELLOW] == 0 || color_seen[RED] == 0) fail("bench: the policing sequence gave no yellow or no red copy");
     $display("policing sequence: %0d green, %0d yellow, %0d red copies", color_seen[GREEN], color_seen[YELLOW], color_seen[RED]);
@@ -1537,7 +1651,12 @@ module mre_tb;
     check_sub_state(2, 4);
     check_sub_state(3, 3);
     check_sub_state(0, 1);
-    for (int slice = 0; slice < 4; slice++) check_flow_state(slice, 50 + slice);
+    for (int slice = 0; slice < 4; slice++) begin
+      check_flow_state(slice, 50 + slice);
+      check_flow_state(slice, 300 + slice);
+      check_sub_state(slice, 20 + slice);
+    end
+    check_sub_state(0, 5);
     check_sub_state(1, 10);
     check_sub_state(3, 12);
     check_counters('{CLASS_CODE});
@@ -1551,7 +1670,6 @@ module mre_tb;
     profile_t two_units;
     profile_t fast;
     profile_t slow;
-    bucket_t sub_slow;
     logic [63:0] word;
     longint accepted;
 
@@ -1564,24 +1682,34 @@ module mre_tb;
     fast.peak = bucket(0, 6, 96, 200);
     slow.committed = bucket(17, 5, 96, 100);
     slow.peak = bucket(17, 6, 96, 200);
-    sub_slow = bucket(2, 4, 96, 50);
 
     for (int slice = 0; slice < 4; slice++) begin
       write_profile(slice, 3, two_units);
       write_profile(slice, 4, fast);
       write_profile(slice, 5, slow);
       write_sub(slice, 0, green_bucket(), BURST_CAP);
-      write_sub(slice, 9, sub_slow, burst_bytes(sub_slow));
+      write_sub(slice, 81, slow.committed, burst_bytes(slow.committed));
+      write_sub(slice, 82, fast.committed, burst_bytes(fast.committed));
+      write_profile(slice, 0, green_profile());
       write_flow(slice, 100, 3, burst_bytes(two_units.peak), burst_bytes(two_units.committed));
       write_flow(slice, 200, 4, burst_bytes(fast.peak), burst_bytes(fast.committed));
       write_flow(slice, 300, 5, burst_bytes(slow.peak), burst_bytes(slow.committed));
     end
     write_list(40, {list_entry(100, 0), list_entry(100, 0), list_entry(100, 0), list_entry(100, 0)});
     write_group(GROUP_UNITS, group_entry(1'b1, 1, 1, 1, 1, 40));
-    for (int index = 0; index < 8; index++) begin
-      write_list(48 + index, {list_entry(300, 9), list_entry(200, 0), list_entry(300, 0), list_entry(200, 0)});
+    for (int slice = 0; slice < 4; slice++) begin
+      write_flow(slice, 400, 0, BURST_CAP, BURST_CAP);
+      write_flow(slice, 401, 0, BURST_CAP, BURST_CAP);
     end
-    write_group(GROUP_AGE, group_entry(1'b1, 8, 8, 8, 8, 48));
+    for (int index = 0; index < 12; index++) begin
+      case (index % 4)
+        0: write_list(48 + index, {4{list_entry(200, 0)}});
+        1: write_list(48 + index, {4{list_entry(300, 0)}});
+        2: write_list(48 + index, {4{list_entry(400, 81)}});
+        default: write_list(48 + index, {4{list_entry(401, 82)}});
+      endcase
+    end
+    write_group(GROUP_AGE, group_entry(1'b1, 12, 12, 12, 12, 48));
     set_enable(1'b1);
     cycles(20);
     begin_exact();
@@ -1599,30 +1727,33 @@ module mre_tb;
     end
 
     // IDLE AGES
-    offer(make_descriptor(CLASS_CODE, 500, GROUP_AGE));
+    offer(make_descriptor(CLASS_CODE, 1000, GROUP_AGE));
     wait_offers_taken(100);
     accepted = accept_cycle[accepted_count - 1];
     while (now_t < accepted + 200) @(posedge clk);
-    offer(make_descriptor(CLASS_CODE, 500, GROUP_AGE));
+    offer(make_descriptor(CLASS_CODE, 1000, GROUP_AGE));
     wait_offers_taken(100);
     accepted = accept_cycle[accepted_count - 1];
 
     // Longer than the fast stamp wrap of 4,096 cycles, yet only five units past it.
     while (now_t < accepted + 4096 + 80) @(posedge clk);
-    offer(make_descriptor(CLASS_CODE, 500, GROUP_AGE));
+    offer(make_descriptor(CLASS_CODE, 1000, GROUP_AGE));
     wait_offers_taken(100);
     accepted = accept_cycle[accepted_count - 1];
 
     // About 1.2 ms with the units scaled 2^5 down.
     while (now_t < accepted + 34000) @(posedge clk);
-    offer(make_descriptor(CLASS_CODE, 500, GROUP_AGE));
+    offer(make_descriptor(CLASS_CODE, 1000, GROUP_AGE));
     drain(300);
 
     for (int slice = 0; slice < 4; slice++) begin
       check_flow_state(slice, 100);
       check_flow_state(slice, 200);
       check_flow_state(slice, 300);
-      check_sub_state(slice, 9);
+      check_flow_state(slice, 400);
+      check_flow_state(slice, 401);
+      check_sub_state(slice, 81);
+      check_sub_state(slice, 82);
     end
     check_counters('{CLASS_CODE});
   endtask
@@ -1782,15 +1913,15 @@ module mre_tb;
     // LIST REUSE AFTER THE WALK BUSY BIT CLEARS
     program_green_list(100, 119);
     write_group(GROUP_OLD, group_entry(1'b1, 20, 20, 20, 20, 100));
-    ready_mode[1] = READY_LOW;
+    ready_mode[0] = READY_LOW;
     offer(make_descriptor(0, 500, GROUP_OLD));
     wait_offers_taken(100);
     id = accepted_count - 1;
     cycles(100);
 
-    // Port 1 holds 16 copies, so the walk has issued exactly 16 of its 20 words.
-    if (delivered_port[0] == 0 || remaining[id][0] != 4) begin
-      fail($sformatf("a walk held by port 1 sent %0d of 20 copies on port 0, 16 expected", 20 - remaining[id][0]));
+    // Port 0 holds 16 copies, so the walk has issued exactly 16 of its 20 words.
+    if (delivered_port[1] == 0 || remaining[id][1] != 4) begin
+      fail($sformatf("a walk held by port 0 sent %0d of 20 copies on port 1, 16 expected", 20 - remaining[id][1]));
     end
 
     // move the group and check the walk busy bit
@@ -1799,7 +1930,7 @@ module mre_tb;
     expect_read(ADDR_STATUS, 32'd1, 32'd1, "STATUS walk busy after a group write during a stalled walk");
     cycles(50);
     expect_read(ADDR_STATUS, 32'd1, 32'd1, "STATUS walk busy while the walk is still stalled");
-    ready_mode[1] = READY_HIGH;
+    ready_mode[0] = READY_HIGH;
     polls = 0;
     do begin
       apb_read(ADDR_STATUS, status);
@@ -1820,6 +1951,22 @@ module mre_tb;
     drain(1000);
     expect_read(ADDR_STATUS, 32'd0, 32'd1, "STATUS walk busy at idle");
     check_counters('{0});
+  endtask
+
+  // With every port held, the walker issues 16 one-word groups and holds the 17th, and each class queue then
+  // takes exactly two descriptors.
+  task automatic fill_queues();
+    int taken_before [3];
+    for (int c = 0; c < 3; c++) taken_before[c] = accepted_by_class[c];
+    repeat (17) offer(make_descriptor(0, 64, 1));
+    wait_offers_taken(200);
+    cycles(30);
+    for (int c = 0; c < 3; c++) repeat (3) offer(make_descriptor(c, 64, 2 + c));
+    cycles(60);
+    if (accepted_by_class[0] - taken_before[0] != 19 || accepted_by_class[1] - taken_before[1] != 2 || accepted_by_class[2] - taken_before[2] != 2) begin
+      fail($sformatf("held ports took %0d, %0d and %0d descriptors of classes 0, 1 and 2, expected 19, 2 and 2",
+                     accepted_by_class[0] - taken_before[0], accepted_by_class[1] - taken_before[1], accepted_by_class[2] - taken_before[2]));
+    end
   endtask
 
   // Main reset alone in mid-traffic at several phases (R5, R7), and a short pulse (second review, case 5).
@@ -1901,6 +2048,31 @@ module mre_tb;
     end
     drain(3000);
     check_counters('{0, 1, 2});
+
+    // QUEUE OCCUPANCY AFTER A RESET WITH FULL QUEUES
+    for (int round = 0; round < 2; round++) begin
+      set_ready(READY_LOW, 0);
+      fill_queues();
+      if (round == 0) begin
+        @(posedge clk);
+        #(0.45 * period_ns);
+        rst_n = 1'b0;
+        main_reset_asserted();
+        cycles(10);
+        #(0.3 * period_ns);
+        rst_n = 1'b1;
+        while (now_t < 4) @(posedge clk);
+        main_reset_settled();
+        for (int c = 0; c < 16; c++) offer_queue[c].delete();
+
+        // The first access may wait for the crossing to leave reset.
+        expect_read(ADDR_PARAMS, 32'(NUM_CLASSES), 32'h1F, "PARAMS after a main reset");
+        apb_bound_on = 1'b1;
+        set_enable(1'b1);
+      end
+    end
+    set_ready(READY_HIGH, 100);
+    drain(2000);
 
     // SHORT PULSE AFTER AN ODD NUMBER OF ACCESSES
     long_units.committed = bucket(20, 8, 121, 1000);
@@ -2018,6 +2190,8 @@ module mre_tb;
     logic [63:0] word;
     logic [63:0] first_word;
     logic [31:0] entry;
+    profile_t hold;
+    int used [$];
 
     // DISABLED AFTER RESET
     junk_valid_on = 1'b1;
@@ -2055,6 +2229,7 @@ module mre_tb;
     if (word != first_word) fail("list word 0 changed by unmapped writes");
     expect_read(ADDR_CTRL, 32'd0, 32'd1, "CTRL after unmapped writes");
     expect_read(ADDR_DROP_CLASS, 32'd0, '1, "DROP_CLASS after unmapped writes");
+    write_list(0, green_list_word(0));
 
     // 64-BIT WORDS
     write_list(41, 64'h0123_4567_89AB_CDEF);
@@ -2107,6 +2282,51 @@ module mre_tb;
     drain(500);
     check_counters('{3});
 
+    // EVERY LIST BANK AND GROUP TABLE ADDRESS BIT
+    check_group_aliasing();
+    program_spread_groups();
+    foreach (GROUP_SPREAD[i]) offer(make_descriptor(i % NUM_CLASSES, 64 + 1000 * i, GROUP_SPREAD[i]));
+    offer(make_descriptor(0, 16383, GROUP_LONG));
+    drain(500);
+
+    // COUNTER BITS
+    // Every counter is loaded with ones and then wraps on exactly one copy, which runs its carry through
+    // every bit. Flows with long units give one green, one yellow and one red copy in each slice.
+    hold.committed = bucket(20, 8, 121, 1000);
+    hold.peak = bucket(20, 8, 121, 1000);
+    for (int slice = 0; slice < 4; slice++) begin
+      write_profile(slice, 30, hold);
+      write_flow(slice, 120, 30, 30976, 30976);
+      write_flow(slice, 121, 30, 30976, 0);
+      write_flow(slice, 122, 30, 0, 0);
+      write_sub(slice, GREEN_SUBS[0], green_bucket(), BURST_CAP);
+      for (int c = 0; c < NUM_CLASSES; c++) begin
+        for (int color = 0; color < 3; color++) begin
+          write64(counter_address(slice, c, color, 0), 64'h0000_0000_FFFF_FFFF);
+          write64(counter_address(slice, c, color, 1), 64'h0000_FFFF_FFFF_FFFF);
+        end
+      end
+    end
+    for (int color = 0; color < 3; color++) begin
+      write_list(1900 + color, {4{list_entry(120 + color, GREEN_SUBS[0])}});
+      write_group(60 + color, group_entry(1'b1, 1, 1, 1, 1, 1900 + color));
+    end
+    begin_exact();
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      for (int color = 0; color < 3; color++) offer(make_descriptor(c, 100, 60 + color));
+      wait_offers_taken(100);
+    end
+    drain(500);
+    exact_mode = 1'b0;
+    for (int c = 0; c < NUM_CLASSES; c++) used.push_back(c);
+    check_counters(used);
+    apb_write(ADDR_DROP_CLASS, 32'hFFFF_FFFF);
+    apb_write(ADDR_DROP_GROUP, 32'hFFFF_FFFF);
+    if (NUM_CLASSES < 16) offer(make_descriptor(bad_class(0), 64, 0));
+    offer(make_descriptor(0, 64, GROUP_DISABLED));
+    drain(500);
+    check_drops();
+
     // DISABLE STOPS ACCEPTANCE
     set_enable(1'b0);
     offer(make_descriptor(0, 64, 4));
@@ -2123,7 +2343,7 @@ module mre_tb;
     if (word != list_shadow[2046]) fail($sformatf("list word 2046 reads %h", word));
     check_flow_state(2, 511);
     check_sub_state(3, 127);
-    check_counters('{0, 1, 2});
+    check_counters('{0});
   endtask
 
   // Random classes, groups, lengths, ready and APB accesses, all copies green.
@@ -2135,11 +2355,15 @@ module mre_tb;
     logic [31:0] value;
     bit any;
 
-    all_groups = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17, GROUP_DISABLED, GROUP_EMPTY};
+    all_groups = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17, GROUP_DISABLED, GROUP_EMPTY,
+                   GROUP_SPREAD[0], GROUP_SPREAD[1], GROUP_SPREAD[2], GROUP_SPREAD[3], GROUP_SPREAD[4],
+                   GROUP_SPREAD[5], GROUP_SPREAD[6], GROUP_SPREAD[7], GROUP_LONG};
     program_green_state();
     program_one_word_groups();
     program_two_word_groups();
     program_mixed_groups();
+    program_spread_groups();
+    for (int bank = 4 * (seed % 2); bank < 4 * (seed % 2) + 4; bank++) check_list_aliasing(bank);
     for (int c = 0; c < NUM_CLASSES; c++) write_shaper(c, random_range(0, 160), random_range(256, 6000));
     set_enable(1'b1);
     junk_valid_on = 1'b1;
@@ -2262,6 +2486,7 @@ module mre_tb;
     for (int c = 0; c < 16; c++) begin
       feed_on[c] = 1'b0;
       shaper_shadow[c] = 32'd0;
+      accepted_by_class[c] = 0;
     end
     for (int port = 0; port < 4; port++) begin
       ready_mode[port] = READY_HIGH;
