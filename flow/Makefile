@@ -114,7 +114,8 @@ $(1)-timing:
 	  RUN_SCRIPT=$(MRE_ROOT)/flow/tcl/report_timing.tcl RUN_LOG_NAME_STEM=timing_shift run
 endef
 
-slice_view_files := $(slice_views)/mre_slice.lef $(slice_views)/mre_slice_slow.lib $(slice_views)/mre_slice_fast.lib
+slice_view_files := $(slice_views)/mre_slice.lef $(slice_views)/mre_slice_slow.lib $(slice_views)/mre_slice_fast.lib \
+  $(slice_views)/mre_slice_typical.lib
 
 $(eval $(call stages,slice,))
 $(eval $(call stages,top,$(slice_view_files)))

@@ -37,3 +37,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MRE_ROOT)/flow/tcl/clock.tcl
 export MRE_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 20
+
+# VIEWS
+# Only the timing views of the slice and sign-off's typical corner use these.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS) $(BLOCK_TYPICAL_LIBS)

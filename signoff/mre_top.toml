@@ -21,7 +21,7 @@ sdc = ["constraints/mre_top.shift.sdc"]
 name = "mre_slice"
 lef = "build/flow_slice/views/mre_slice.lef"
 gds = "build/flow_slice/results/asap7/mre_slice/base/6_final.gds"
-lib = { slow = "build/flow_slice/views/mre_slice_slow.lib", fast = "build/flow_slice/views/mre_slice_fast.lib" }
+lib = { slow = "build/flow_slice/views/mre_slice_slow.lib", typical = "build/flow_slice/views/mre_slice_typical.lib", fast = "build/flow_slice/views/mre_slice_fast.lib" }
 
 [[macro]]
 name = "fakeram7_256x32"
