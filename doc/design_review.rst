@@ -53,12 +53,12 @@ Runs named ``test=...`` are runs of the top-level testbench, listed in ``designs
      - An egress credit loop needed about 1.51 ns against 1.03 ns.
      - serious
      - Shaping moved to the walker; the grant uses the previous cycle's credits and active bits, so the compare tree is outside the credit loop.
-     - top placement at SS (``runs/``), then sign-off timing
+     - top placement at SS (``runs/r03``), then sign-off timing (not run yet)
    * - R9
      - Three carry chains in series in the update stage needed about 1.40 ns.
      - serious
      - Parallel carry-save forms of X+F, X+F-B and X+F-L with B-L prepared a stage earlier, so one carry chain remains.
-     - slice placement at SS with the loop's worst path in the run record
+     - slice placement at SS, whose worst path is the loop, +149 ps (``runs/r02``); sign-off timing not run yet
    * - R10
      - About 135 mW on the die gave about 4% static drop at the top with one source point a bump.
      - serious
@@ -68,12 +68,12 @@ Runs named ``test=...`` are runs of the top-level testbench, listed in ``designs
      - A wide rate times a 16-bit elapsed time in one stage needed about 1.33 ns.
      - moderate
      - Carry-save products at edge 8, resolved at edge 9, update at edge 10; 12 cycles of latency against 13. The products are now 8 x 16 bits.
-     - slice placement; ``test=workload`` latency figure
+     - slice placement (``runs/r02``); ``test=workload`` latency figure, 12 cycles
    * - R12
      - A 64 x 129 um slice leaves too little room once scan flops, hold buffers and growth to routing are counted.
      - moderate
      - Size the outline from the scan netlist plus hold buffers, times about 1.15, and fix it at RTL freeze.
-     - the utilization check at placement (``scripts/check_floorplan.py``)
+     - the outline derived from the 4-class scan netlist and the utilization check at placement (``runs/r02``)
    * - S1
      - The plan's age advanced every quarter of the profile's wrap, but the profile is known only after the state and profile reads, so 512 flip-flop ages cannot follow it. With a common tick, a 64 kb/s flow gets a free 1 MB after 1.2 ms; with a slow tick a 10 Gb/s flow's stamp wraps and its packets are dropped.
      - serious
