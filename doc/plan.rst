@@ -194,6 +194,23 @@ edge  stage
 
 That is 12 cycles from the accept edge to the edge that raises the first enqueue valid, against 13 allowed. A one-word group takes a descriptor every cycle, since the shaper grants the next descriptor while the walker issues the current group's last word. The slice holds 8 cycles from its input pins to its output pins.
 
+Budgets
+-------
+
+Slice ports
+~~~~~~~~~~~
+
+Every slice input is launched by a register at the top (the lane registers, the configuration bus and the reset register) and every slice output is captured by one (egress and the configuration bus). Each path crosses the top's centre column and a channel of at most 10 um, about 100 um of M6 and M7 with one or two buffers. We give the top 40% of the period on each side of the boundary:
+
+- inputs arrive 444 ps after the mean clock arrival (``input_ns`` 0.444 in ``signoff/mre_slice.toml``), which leaves the slice 634 ps after 33 ps of uncertainty for its pin-to-register path, which holds only buffers;
+- outputs are required 444 ps before the next edge, which leaves the slice the same for its register-to-pin path;
+- scan ports take 25% of the period, as at the top.
+
+Slice outline
+~~~~~~~~~~~~~
+
+``scripts/slice_outline.tcl`` sizes the slice from its synthesized netlist at 4 classes: 4,680 um2 of cells, 530 um2 more for the 7,268 scan flip-flops, 148 um2 of hold buffers and 1,766 um2 of macros, grown by 1.15 to routing, give a core of 14,156 um2 at 56%. At 2:1 that is a core of 84.24 x 168.48 um and a die of 86.4 x 170.64 um. The top's die follows as two slice columns, a 70 um centre column and two 10 um channels across (262.8 um), and two slice rows and a 10 um channel up (351.27 um).
+
 Clocks and resets
 -----------------
 
