@@ -81,6 +81,11 @@ foreach macro $macros {
       }
     }
   }
+  # Before legalization a cell can stand at a row's height by chance inside
+  # a keep-out, so a globally placed database is judged by its rows alone.
+  if {[info exists ::env(KEEPOUT_ROWS_ONLY)]} {
+    continue
+  }
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
       continue

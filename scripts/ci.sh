@@ -32,7 +32,7 @@ function_group() {
 ci_odb=build/flow_slice/results/asap7/mre_slice/ci/3_3_place_gp.odb
 slice_group() {
   step slice_flow make ci-flow
-  step slice_floorplan make slice-check-floorplan CHECK_PLACED="$PWD/$ci_odb"
+  step slice_floorplan make slice-check-floorplan CHECK_PLACED="$PWD/$ci_odb" KEEPOUT_ROWS_ONLY=1
   step slice_early signoff run signoff/mre_slice.toml --early "$ci_odb" --out "$out/slice_early"
 }
 

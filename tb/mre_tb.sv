@@ -1538,6 +1538,7 @@ module mre_tb;
     localparam int GROUP_E = 34;
     localparam int GROUP_F = 35;
     localparam int GROUP_LARGE = 36;
+    localparam int GROUP_NEAR = 37;
     profile_t deep;
     bucket_t deep_sub;
     profile_t exact;
@@ -1600,6 +1601,13 @@ module mre_tb;
       write_list(100 + index, {list_entry(303, 23), list_entry(302, 22), list_entry(301, 21), list_entry(300, 20)});
     end
     write_group(GROUP_LARGE, group_entry(1'b1, 8, 8, 8, 8, 100));
+
+    // a subscriber bucket left just under a burst that is not a power of two
+    write_profile(0, 5, green_profile());
+    write_flow(0, 400, 5, BURST_CAP, BURST_CAP);
+    write_sub(0, 40, bucket(0, 6, 65, 135), 4160);
+    write_list(120, {48'd0, list_entry(400, 40)});
+    write_group(GROUP_NEAR, group_entry(1'b1, 1, 0, 0, 0, 120));
     write_group(GROUP_E, group_entry(1'b1, 0, 0, 0, 0, 60));
     set_enable(1'b1);
 
@@ -1639,6 +1647,12 @@ module mre_tb;
     drain(500);
     repeat (5) offer(make_descriptor(CLASS_CODE, 16383, GROUP_LARGE));
     drain(500);
+
+    // The second copy finds 4,100 tokens, 60 short of the 4,160-byte burst, in the same
+    // unit, so it must not saturate and is red for its 4,130 bytes.
+    offer_aligned(make_descriptor(CLASS_CODE, 60, GROUP_NEAR), 16, 1);
+    offer(make_descriptor(CLASS_CODE, 4130, GROUP_NEAR));
+    drain(500);
     trace_window = 1'b0;
     if (color_seen[YELLOW] == 0 || color_seen[RED] == 0) fail("bench: the policing sequence gave no yellow or no red copy");
     $display("policing sequence: %0d green, %0d yellow, %0d red copies", color_seen[GREEN], color_seen[YELLOW], color_seen[RED]);
@@ -1657,6 +1671,7 @@ module mre_tb;
       check_sub_state(slice, 20 + slice);
     end
     check_sub_state(0, 5);
+    check_sub_state(0, 40);
     check_sub_state(1, 10);
     check_sub_state(3, 12);
     check_counters('{CLASS_CODE});
