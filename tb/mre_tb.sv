@@ -1605,7 +1605,7 @@ module mre_tb;
     // a subscriber bucket left just under a burst that is not a power of two
     write_profile(0, 5, green_profile());
     write_flow(0, 400, 5, BURST_CAP, BURST_CAP);
-    write_sub(0, 40, bucket(0, 6, 65, 135), 4160);
+    write_sub(0, 40, bucket(0, 6, 69, 143), 4416);
     write_list(120, {48'd0, list_entry(400, 40)});
     write_group(GROUP_NEAR, group_entry(1'b1, 1, 0, 0, 0, 120));
     write_group(GROUP_E, group_entry(1'b1, 0, 0, 0, 0, 60));
@@ -1648,10 +1648,11 @@ module mre_tb;
     repeat (5) offer(make_descriptor(CLASS_CODE, 16383, GROUP_LARGE));
     drain(500);
 
-    // The second copy finds 4,100 tokens, 60 short of the 4,160-byte burst, in the same
-    // unit, so it must not saturate and is red for its 4,130 bytes.
-    offer_aligned(make_descriptor(CLASS_CODE, 60, GROUP_NEAR), 16, 1);
-    offer(make_descriptor(CLASS_CODE, 4130, GROUP_NEAR));
+    // The second copy finds 4,200 tokens, 216 short of the 4,416-byte burst, in the same
+    // unit, so it must not saturate and is red for its 4,300 bytes. Bit 8 is clear in the
+    // tokens and set in the burst, so a slip of that bit in the saturation sum shows.
+    offer_aligned(make_descriptor(CLASS_CODE, 216, GROUP_NEAR), 16, 1);
+    offer(make_descriptor(CLASS_CODE, 4300, GROUP_NEAR));
     drain(500);
     trace_window = 1'b0;
     if (color_seen[YELLOW] == 0 || color_seen[RED] == 0) fail("bench: the policing sequence gave no yellow or no red copy");
