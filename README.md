@@ -22,13 +22,13 @@ Oarlock-MRE is the downstream multicast replication and policing engine of a cab
 | SLVT share | at most 35% | slice 20.4%, top 22.7% (synthesis) | runs/r01 |
 | static IR drop | 0.5% slice, 2.5% top | not run | |
 | layers | slice M1-M5, top to M7, M8-M9 grid only | set in the flow and held by `scripts/check_floorplan.tcl` | runs/r03 |
-| sign-off | SIGNOFF PASS at both levels | lock, design and bench pass at both levels; the rest not run | CI |
+| sign-off | SIGNOFF PASS at both levels | lock, design and bench pass at both levels; mutants: top 26 of 30 and 14 of 20 in control logic (pass); slice 21 of 30 (26 needed), measured at e53e09c; the rest not run | `make test`, fb74f5c |
 
 Open items with their figures are listed in `signoff/pending`.
 
 ## Known weaknesses
 
-- The testbench's mutants fall short of sign-off's bar at both levels (see `signoff/pending` for the figures). Each survivor is listed in the mutants report of `make test`; some need tests that reach ages of 28 and above or time-counter bits beyond a short run.
+- The testbench catches too few of the slice's mutants (21 of 30 where 26 are needed, `signoff/pending`); the top passes with 26 of 30 and 14 of 20, both at the bar. Each survivor is listed in the mutants report of `make test`; most of the slice's survivors need ages of 8 and above, which take idles of 65,000 cycles or more, beyond a short run.
 - The assertion at `rtl/top/mre_config_bus.sv:252` fires before reset has acted when registers start at random or at all ones in an RTL simulation. Sign-off's runs start the RTL at zero and strip assertions from netlists, so its checks do not see it.
 - The age rings shift all of their 4,108 flip-flops in every cycle, which costs clock power in every slice. The power check has not been run.
 - The design is about 53% larger than the plan's 111,000 cells at the lowest allowed `NUM_CLASSES` (runs/r01), and the die is 262.8 x 351.3 um against the plan's 226 x 290 um.
@@ -60,6 +60,6 @@ The project needs the machine's `signoff` command (the project's sign-off), Open
 make test
 ```
 
-It runs `signoff run --only lock,design,bench,mutants` at both levels, the model's tests and its cross-check of the traced bench run, the slice from a clean build through global placement with the project's macro, constraint, supply, floorplan and scan checks, and `signoff run --early` at both levels. It ends with a line `ci: N passed, M failed`.
+It runs `signoff run --only lock,design,bench,mutants` at both levels, the model's tests and its cross-check of the traced bench run, the slice from a clean build through global placement with the project's macro, constraint, supply, floorplan and scan checks, and `signoff run --early` at both levels. It ends with a line `ci: N passed, M failed`, and takes about 30 minutes on this machine's 15 cores.
 
 Other targets: `make slice-place`, `make top-place` (each stage saves its database under `build/`), `make slice-timing`, `make top-timing`, `make slice-check-floorplan`, `make cell-count`, `make check-macros`, `make slice-picture`, `make top-picture`.
