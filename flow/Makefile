@@ -21,13 +21,15 @@ slice_work := $(BUILD)/flow_slice
 top_work := $(BUILD)/flow_top
 slice_results := $(slice_work)/results/asap7/mre_slice/base
 top_results := $(top_work)/results/asap7/mre_top/base
-slice_views := $(slice_work)/views
+# Views of the slice are kept by the stage they come from, so that CI's
+# views from placement never stand in for the routed ones.
+slice_views := $(slice_work)/views/$(SLICE_STAGE)
 
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$($(1)_config) WORK_HOME=$($(1)_work) MRE_ROOT=$(MRE_ROOT) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
   RTL_ROOT=$(abspath $(RTL_ROOT)) SLICE_UNITS='$(abspath $(SLICE_UNITS))' TOP_UNITS='$(abspath $(TOP_UNITS))' \
-  SLICE_VIEWS=$(slice_views)
+  SLICE_VIEWS=$(slice_views) SLICE_GDS=$(slice_results)/6_final.gds
 
 # CONTENT STAMPS
 # A stamp holds the digest of a stage's inputs and is rewritten only when
@@ -67,10 +69,16 @@ $(top_work)/stamps/place: FORCE
 	$(call digest,$(call settings,top,PLACEMENT); cat flow/tcl/global_place.tcl flow/tcl/scan_stitch.tcl flow/tcl/supplies.tcl)
 
 $(slice_work)/stamps/cts: FORCE
-	$(call digest,$(call settings,slice,CLOCK TREE); cat flow/tcl/clock.tcl)
+	$(call digest,$(call settings,slice,CLOCK TREE); cat flow/tcl/clock_prepare.tcl flow/tcl/clock.tcl)
 
 $(top_work)/stamps/cts: FORCE
-	$(call digest,$(call settings,top,CLOCK TREE); cat flow/tcl/clock.tcl)
+	$(call digest,$(call settings,top,CLOCK TREE); cat flow/tcl/clock_prepare.tcl flow/tcl/clock.tcl)
+
+%/stamps/route: FORCE
+	$(call digest,$(call section,flow/common.mk,ROUTING))
+
+%/stamps/finish: FORCE
+	$(call digest,$(call section,flow/common.mk,FINISH); cat flow/tcl/final_report.tcl)
 
 # STAGES
 define stages
@@ -93,13 +101,30 @@ $($(1)_results)/3_place.odb: $($(1)_results)/3_3_place_gp.odb
 $($(1)_results)/4_cts.odb: $($(1)_results)/3_place.odb $($(1)_work)/stamps/cts
 	+$(call orfs,$(1)) do-cts
 
+$($(1)_results)/5_1_grt.odb: $($(1)_results)/4_cts.odb $($(1)_work)/stamps/route
+	+$(call orfs,$(1)) do-5_1_grt
+
+$($(1)_results)/5_route.odb: $($(1)_results)/5_1_grt.odb
+	+$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$($(1)_results)/6_final.odb: $($(1)_results)/5_route.odb $($(1)_work)/stamps/finish
+	+$(call orfs,$(1)) do-finish
+
+$($(1)_results)/6_final.gds: $($(1)_results)/6_final.odb
+	+$(call orfs,$(1)) do-gds
+
 .PHONY: $(1)-netlist $(1)-synth $(1)-floorplan $(1)-global-place $(1)-place $(1)-cts
+.PHONY: $(1)-global-route $(1)-route $(1)-final $(1)-gds
 $(1)-netlist: $($(1)_results)/1_2_yosys.v
 $(1)-synth: $($(1)_results)/1_synth.odb
 $(1)-floorplan: $($(1)_results)/2_floorplan.odb
 $(1)-global-place: $($(1)_results)/3_3_place_gp.odb
 $(1)-place: $($(1)_results)/3_place.odb
 $(1)-cts: $($(1)_results)/4_cts.odb
+$(1)-global-route: $($(1)_results)/5_1_grt.odb
+$(1)-route: $($(1)_results)/5_route.odb
+$(1)-final: $($(1)_results)/6_final.odb
+$(1)-gds: $($(1)_results)/6_final.gds
 
 # checks and reports on the level's latest database of a stage
 .PHONY: $(1)-check-floorplan $(1)-timing
@@ -125,13 +150,49 @@ $(eval $(call stages,top,$(slice_view_files)))
 # the fast view takes the slow corner's clock-to-output.
 $(slice_views)/mre_slice_%.lib: $(slice_results)/$(SLICE_STAGE).odb flow/tcl/abstract.tcl
 	@mkdir -p $(slice_views)
-	+$(call orfs,slice) CORNERS=$* VIEW_SOURCE=$(SLICE_STAGE) \
+	+$(call orfs,slice) CORNERS=$* VIEW_SOURCE=$(SLICE_STAGE) VIEW_DIR=$(slice_views) \
 	  RUN_SCRIPT=$(MRE_ROOT)/flow/tcl/abstract.tcl RUN_LOG_NAME_STEM=abstract_$* run
 
 $(slice_views)/mre_slice.lef: $(slice_views)/mre_slice_slow.lib
 
 .PHONY: slice-views
 slice-views: $(slice_view_files)
+
+# TOP VIEWS
+top_views := $(top_work)/views/6_final
+top_view_files := $(top_views)/mre_top.lef $(top_views)/mre_top_slow.lib $(top_views)/mre_top_fast.lib \
+  $(top_views)/mre_top_typical.lib
+
+$(top_views)/mre_top_%.lib: $(top_results)/6_final.odb flow/tcl/abstract.tcl
+	@mkdir -p $(top_views)
+	+$(call orfs,top) CORNERS=$* VIEW_SOURCE=6_final VIEW_DIR=$(top_views) \
+	  RUN_SCRIPT=$(MRE_ROOT)/flow/tcl/abstract.tcl RUN_LOG_NAME_STEM=abstract_$* run
+
+$(top_views)/mre_top.lef: $(top_views)/mre_top_slow.lib
+
+# HAND-OFF
+# GDS, abstract, Liberty by corner, netlist, parasitics and constraints of
+# each level, from its routed database.
+handoff := $(BUILD)/handoff
+
+.PHONY: handoff
+handoff:
+	$(MAKE) slice-gds
+	$(MAKE) SLICE_STAGE=6_final slice-views top-gds $(top_view_files)
+	rm -rf $(handoff)
+	mkdir -p $(handoff)/mre_slice $(handoff)/mre_top
+	cp $(slice_results)/6_final.gds $(slice_results)/6_final.v $(slice_results)/6_final.spef $(handoff)/mre_slice/
+	cp $(slice_work)/views/6_final/mre_slice* constraints/mre_slice*.sdc $(handoff)/mre_slice/
+	cp $(top_results)/6_final.gds $(top_results)/6_final.v $(top_results)/6_final.spef $(handoff)/mre_top/
+	cp $(top_view_files) constraints/mre_top*.sdc $(handoff)/mre_top/
+	ls -l $(handoff)/*
+
+# SIGN-OFF
+# Every level from a clean checkout to GDS, then the sign-off command and
+# the project's own checks. This runs outside CI.
+.PHONY: signoff
+signoff:
+	bash scripts/signoff.sh
 
 # CHECKS
 .PHONY: cell-count check-macros

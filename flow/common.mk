@@ -33,11 +33,25 @@ export POST_GLOBAL_PLACE_TCL = $(MRE_ROOT)/flow/tcl/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(MRE_ROOT)/flow/tcl/supplies.tcl
 
 # CLOCK TREE
+# LVT BUFx12 drives the tree, estimated on M5 (flow/tcl/clock_prepare.tcl).
+# Levels are balanced so that registers behind the counters' clock gates
+# are not clocked 150 ps ahead of the rest.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list {$(CTS_BUF_LIST)}
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(MRE_ROOT)/flow/tcl/clock_prepare.tcl
 export POST_CTS_TCL = $(MRE_ROOT)/flow/tcl/clock.tcl
 export MRE_SDC_FILE = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 20
+
+# The SDC's 8 ps of hold uncertainty comes on top of this margin.
+export HOLD_SLACK_MARGIN = 8
 
 # VIEWS
 # Only the timing views of the slice and sign-off's typical corner use these.
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS) $(BLOCK_TYPICAL_LIBS)
+
+# ROUTING
+export MIN_CLK_ROUTING_LAYER = M4
+
+# FINISH
+export PRE_FINAL_REPORT_TCL = $(MRE_ROOT)/flow/tcl/final_report.tcl

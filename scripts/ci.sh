@@ -19,8 +19,8 @@ step() {
 # FUNCTION
 # Sign-off exits 0 for PASS, OPEN and PARTIAL, 1 for FAIL and 2 for ERROR.
 function_group() {
-  step top_function signoff run signoff/mre_top.toml --only lock,design,bench,mutants --out "$out/top_function" -j 3 &
-  step slice_function signoff run signoff/mre_slice.toml --only lock,design,bench,mutants --out "$out/slice_function" -j 3
+  step top_function signoff run signoff/mre_top.toml --only lock,design,bench,mutants,coverage --out "$out/top_function" -j 3 &
+  step slice_function signoff run signoff/mre_slice.toml --only lock,design,bench,mutants,coverage --out "$out/slice_function" -j 3
   wait
   # The model predicts the traced run of the top's bench.
   step crosscheck /usr/bin/python3 model/crosscheck.py "$out/top_function/bench/run.test=police,trace.log"
@@ -42,7 +42,7 @@ slice_group() {
 top_group() {
   step top_netlist make top-netlist
   step macros make check-macros
-  step top_early signoff run signoff/mre_top.toml --early build/flow_top/results/asap7/mre_top/base/1_2_yosys.v --out "$out/top_early"
+  step top_early signoff run signoff/mre_top.toml --early build/flow_top/results/asap7/mre_top/base/1_2_yosys.v -D slice_stage=3_place --out "$out/top_early"
 }
 
 step lock signoff lock

@@ -2,6 +2,11 @@ include = "signoff/mre_top.limits.toml"
 design = "designs/mre_top.json"
 patience = 4
 
+# The hand-off views come from the routed slice. CI times the top against
+# the placed slice's views (-D slice_stage=3_place).
+[vars]
+slice_stage = "6_final"
+
 [files]
 synth = "build/flow_top/results/asap7/mre_top/base/1_2_yosys.v"
 odb = "build/flow_top/results/asap7/mre_top/base/6_final.odb"
@@ -19,9 +24,9 @@ sdc = ["constraints/mre_top.shift.sdc"]
 # MACROS
 [[macro]]
 name = "mre_slice"
-lef = "build/flow_slice/views/mre_slice.lef"
+lef = "build/flow_slice/views/$slice_stage/mre_slice.lef"
 gds = "build/flow_slice/results/asap7/mre_slice/base/6_final.gds"
-lib = { slow = "build/flow_slice/views/mre_slice_slow.lib", typical = "build/flow_slice/views/mre_slice_typical.lib", fast = "build/flow_slice/views/mre_slice_fast.lib" }
+lib = { slow = "build/flow_slice/views/$slice_stage/mre_slice_slow.lib", typical = "build/flow_slice/views/$slice_stage/mre_slice_typical.lib", fast = "build/flow_slice/views/$slice_stage/mre_slice_fast.lib" }
 
 [[macro]]
 name = "fakeram7_256x32"

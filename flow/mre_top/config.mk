@@ -14,6 +14,7 @@ export MACRO_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(ma
 export BLOCK_SLOW_LIBS = $(SLICE_VIEWS)/mre_slice_slow.lib
 export BLOCK_FAST_LIBS = $(SLICE_VIEWS)/mre_slice_fast.lib
 export BLOCK_TYPICAL_LIBS = $(SLICE_VIEWS)/mre_slice_typical.lib
+export ADDITIONAL_GDS = $(SLICE_GDS)
 
 # FLOORPLAN
 # Two slice columns and a centre column of 70 um, with 10 um channels

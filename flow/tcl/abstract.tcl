@@ -19,11 +19,16 @@ load_design $source.odb view_$corner.sdc
 if {[string index $source 0] >= 4} {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+if {$source eq "6_final"} {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name mre_slice_$corner $::env(SLICE_VIEWS)/mre_slice_$corner.lib
+set name $::env(DESIGN_NAME)
+write_timing_model -library_name ${name}_$corner $::env(VIEW_DIR)/${name}_$corner.lib
 
 # ABSTRACT
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(SLICE_VIEWS)/mre_slice.lef
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$name.lef
 }

@@ -1,0 +1,5 @@
+# UPPER METALS
+# The platform gives M8 and M9 no resistance, which stops the drop
+# analysis. These are the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.6e-1
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.6e-1
