@@ -34,10 +34,7 @@ export POST_DETAIL_PLACE_TCL = $(MRE_ROOT)/flow/tcl/supplies.tcl
 
 # CLOCK TREE
 # LVT BUFx12 drives the tree, estimated on M5 (flow/tcl/clock_prepare.tcl).
-# Levels are balanced so that registers behind the counters' clock gates
-# are not clocked 150 ps ahead of the rest.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list {$(CTS_BUF_LIST)}
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(MRE_ROOT)/flow/tcl/clock_prepare.tcl
 export POST_CTS_TCL = $(MRE_ROOT)/flow/tcl/clock.tcl

@@ -1,8 +1,6 @@
-# MEMORY AND CLOCK GATE PINS
+# MEMORY CLOCK PINS
 # Each memory clock pin joins the register tree's leaf net whose driver
-# stands nearest, so that it sees the registers' insertion delay. A clock
-# gate joins the net one level up, since its own delay and its registers'
-# wires make up for the leaf.
+# stands nearest, so that it sees the registers' insertion delay.
 set block [ord::get_db_block]
 set leaf_nets {}
 foreach inst [$block getInsts] {
@@ -20,7 +18,8 @@ set leaf_drivers {}
 foreach name [dict keys $leaf_nets] {
   set net [$block findNet $name]
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isOutputSignal] && [string match BUF* $master]} {
       lappend leaf_drivers [list [$iterm getInst] {*}[[$iterm getInst] getLocation]]
     }
   }
@@ -54,23 +53,6 @@ foreach entry $::memory_clock_pins {
   puts "clock: $inst_name/$pin_name on [$net getName]"
 }
 
-foreach entry $::gate_clock_pins {
-  lassign $entry inst_name pin_name
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
-  set driver [nearest_driver $leaf_drivers $iterm]
-  set net ""
-  foreach input [$driver getITerms] {
-    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-      set net [$input getNet]
-    }
-  }
-  if {$net eq ""} {
-    utl::error FLW 812 "No net above the leaf [$driver getName]"
-  }
-  $iterm connect $net
-  puts "clock: $inst_name/$pin_name on [$net getName]"
-}
-
 # PORT BUDGETS AFTER THE TREE
 # The SDC is read again once the tree is built, so that port delays count
 # from the mean clock arrival at the registers.
@@ -81,6 +63,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew
 report_clock_latency
+orfs_write_db $::env(RESULTS_DIR)/4_0_tree.odb
 
 # REPAIR
 # Scan links and the port registers take a hold buffer each, more than the

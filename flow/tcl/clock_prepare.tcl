@@ -27,21 +27,3 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "clock_prepare: [llength $::memory_clock_pins] memory clock pins taken off the tree"
-
-# CLOCK GATES
-# The tree builder gives the clock gates a shallow tree of their own, which
-# clocked the counters 150 ps ahead of the other registers. Each gate is
-# joined one level above the register tree's leaves instead.
-set ::gate_clock_pins {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set iterm [$inst findITerm CLK]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    continue
-  }
-  lappend ::gate_clock_pins [list [$inst getName] CLK [[$iterm getNet] getName]]
-  $iterm disconnect
-}
-puts "clock_prepare: [llength $::gate_clock_pins] clock gate pins taken off the tree"

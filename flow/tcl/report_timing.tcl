@@ -7,14 +7,28 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # The mode's own SDC, with scan_en held, as sign-off reads it.
 set mode $::env(REPORT_MODE)
 set design [[ord::get_db_block] getName]
+set stage [file rootname [file tail $::env(REPORT_ODB)]]
+set built [expr {[string index $stage 0] >= 4}]
+if {$built} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(MRE_ROOT)/constraints/$design.$mode.sdc
-if {[string index [file tail $::env(REPORT_ODB)] 0] >= 4} {
+if {$built} {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+
+# PARASITICS
+# Routed databases are extracted, others estimated with the tree's wires
+# on M5.
+if {$stage in {5_route 6_final}} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 
 # REPORTS
-set stage [file rootname [file tail $::env(REPORT_ODB)]]
 set report $::env(REPORTS_DIR)/${stage}_timing_$mode.rpt
 sta::redirect_file_begin $report
 foreach corner $::env(CORNERS) {
@@ -27,5 +41,8 @@ foreach corner $::env(CORNERS) {
 report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1
 report_check_types -max_slew -max_capacitance -violators
+if {$built} {
+  report_clock_skew
+}
 sta::redirect_file_end
 puts "timing report: $report"
