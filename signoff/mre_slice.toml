@@ -58,3 +58,14 @@ name = "fakeram7_256x32"
 
 [[macro]]
 name = "fakeram_256x64"
+
+# SLICE BENCH
+# A bench of the slice at its own ports, for what the top's runs reach only
+# after long idles or through one copy at a time: every counter written and
+# read back, ages from reset at every place of both rings, step events,
+# refills of small rates and an idle past 2^17 cycles. It counts for
+# coverage and mutants.
+[[extra_bench]]
+top = "mre_slice_tb"
+files = ["tb/mre_tb_pkg.sv", "tb/mre_slice_tb.sv"]
+plusargs = ["+seed=1"]

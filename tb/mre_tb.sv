@@ -1202,6 +1202,21 @@ module mre_tb;
     end
   endtask
 
+  // Every counter of one slice, zeros included.
+  task automatic check_slice_counters(int slice);
+    logic [63:0] word;
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      for (int color = 0; color < 3; color++) begin
+        expect_read(counter_address(slice, c, color, 0), count_packets[slice][c][color][31:0], '1, "packet counter");
+        read64(counter_address(slice, c, color, 1), word);
+        if (word != {16'd0, count_bytes[slice][c][color][47:0]}) begin
+          fail($sformatf("slice %0d class %0d color %0d counts %0d bytes, expected %0d", slice, c, color, word,
+                         count_bytes[slice][c][color][47:0]));
+        end
+      end
+    end
+  endtask
+
   task automatic check_drops();
     expect_read(ADDR_DROP_CLASS, 32'(drop_class_model), '1, "DROP_CLASS");
     expect_read(ADDR_DROP_GROUP, 32'(drop_group_model), '1, "DROP_GROUP");
@@ -1539,6 +1554,7 @@ module mre_tb;
     localparam int GROUP_F = 35;
     localparam int GROUP_LARGE = 36;
     localparam int GROUP_NEAR = 37;
+    localparam int GROUP_CARRY = 38;
     profile_t deep;
     bucket_t deep_sub;
     profile_t exact;
@@ -1608,6 +1624,12 @@ module mre_tb;
     write_sub(0, 40, bucket(0, 6, 69, 143), 4416);
     write_list(120, {48'd0, list_entry(400, 40)});
     write_group(GROUP_NEAR, group_entry(1'b1, 1, 0, 0, 0, 120));
+
+    // a subscriber refilled by one unit of a rate with bit 11 set, below its burst
+    write_sub(0, 41, bucket(0, 10, 64, 3000), 0);
+    write_list(121, {48'd0, list_entry(400, 41)});
+    write_list(122, {48'd0, list_entry(400, 41)});
+    write_group(GROUP_CARRY, group_entry(1'b1, 2, 0, 0, 0, 121));
     write_group(GROUP_E, group_entry(1'b1, 0, 0, 0, 0, 60));
     set_enable(1'b1);
 
@@ -1654,6 +1676,12 @@ module mre_tb;
     offer_aligned(make_descriptor(CLASS_CODE, 216, GROUP_NEAR), 16, 1);
     offer(make_descriptor(CLASS_CODE, 4300, GROUP_NEAR));
     drain(500);
+
+    // The second copy meets the first one's 61,440 tokens in the next unit and gains 3,000.
+    // Bit 11 is clear in the tokens and the 4,096-byte length and set in the refill, so a
+    // lost carry out of that bit in the sum less the length shows in the debit.
+    offer_aligned(make_descriptor(CLASS_CODE, 4096, GROUP_CARRY), 16, 15);
+    drain(500);
     trace_window = 1'b0;
     if (color_seen[YELLOW] == 0 || color_seen[RED] == 0) fail("bench: the policing sequence gave no yellow or no red copy");
     $display("policing sequence: %0d green, %0d yellow, %0d red copies", color_seen[GREEN], color_seen[YELLOW], color_seen[RED]);
@@ -1673,6 +1701,7 @@ module mre_tb;
     end
     check_sub_state(0, 5);
     check_sub_state(0, 40);
+    check_sub_state(0, 41);
     check_sub_state(1, 10);
     check_sub_state(3, 12);
     check_counters('{CLASS_CODE});
@@ -1683,9 +1712,12 @@ module mre_tb;
     localparam int CLASS_CODE = 2;
     localparam int GROUP_UNITS = 20;
     localparam int GROUP_AGE = 21;
+    localparam int GROUP_REFILL = 22;
+    localparam int GROUP_STREAM = 23;
     profile_t two_units;
     profile_t fast;
     profile_t slow;
+    profile_t small_rate;
     logic [63:0] word;
     longint accepted;
 
@@ -1726,6 +1758,20 @@ module mre_tb;
       endcase
     end
     write_group(GROUP_AGE, group_entry(1'b1, 12, 12, 12, 12, 48));
+
+    // A committed rate with bit 5 set, refilled over 40 units of 16 cycles.
+    small_rate.committed = bucket(0, 4, 76, 40);
+    small_rate.peak = green_bucket();
+    write_profile(0, 6, small_rate);
+    write_flow(0, 210, 6, BURST_CAP, burst_bytes(small_rate.committed));
+    write_list(60, {48'd0, list_entry(210, 0)});
+    write_group(GROUP_REFILL, group_entry(1'b1, 1, 0, 0, 0, 60));
+
+    // A subscriber of 1 byte a unit and a 31-byte burst, met every 9 cycles.
+    write_flow(0, 211, 0, BURST_CAP, BURST_CAP);
+    write_sub(0, 83, bucket(0, 0, 31, 1), 31);
+    write_list(61, {48'd0, list_entry(211, 83)});
+    write_group(GROUP_STREAM, group_entry(1'b1, 1, 0, 0, 0, 61));
     set_enable(1'b1);
     cycles(20);
     begin_exact();
@@ -1762,6 +1808,24 @@ module mre_tb;
     offer(make_descriptor(CLASS_CODE, 1000, GROUP_AGE));
     drain(300);
 
+    // REFILL OVER 32 UNITS OR MORE
+    // Both copies fall between the same two multiples of 1,024 cycles, so the age is at most 1 at
+    // the second and the 40 units of refill come from the stamps. The first copy leaves 16 bytes
+    // in the committed bucket, and the refill fills it again for the second.
+    offer_aligned(make_descriptor(CLASS_CODE, 1200, GROUP_REFILL), 1024, 20);
+    drain(300);
+    offer_aligned(make_descriptor(CLASS_CODE, 1200, GROUP_REFILL), 1024, 660);
+    drain(300);
+
+    // SHORT IDLES ON ONE SUBSCRIBER
+    // Copies 9 cycles apart, 128 of them, so the age is read at every place of its ring and is
+    // never above 1. The bucket stays below its burst nearly throughout.
+    for (int index = 0; index < 128; index++) begin
+      offer(make_descriptor(CLASS_CODE, 20, GROUP_STREAM));
+      cycles(9);
+    end
+    drain(300);
+
     for (int slice = 0; slice < 4; slice++) begin
       check_flow_state(slice, 100);
       check_flow_state(slice, 200);
@@ -1771,6 +1835,9 @@ module mre_tb;
       check_sub_state(slice, 81);
       check_sub_state(slice, 82);
     end
+    check_flow_state(0, 210);
+    check_flow_state(0, 211);
+    check_sub_state(0, 83);
     check_counters('{CLASS_CODE});
   endtask
 
@@ -1996,6 +2063,7 @@ module mre_tb;
     logic [31:0] value;
     logic [31:0] first_read;
     profile_t long_units;
+    profile_t empty_units;
     int status;
     int first_status;
 
@@ -2097,6 +2165,19 @@ module mre_tb;
     write_sub(1, 60, green_bucket(), BURST_CAP);
     write_list(90, {list_entry(0, 0), list_entry(0, 0), list_entry(250, 60), list_entry(0, 0)});
     write_group(40, group_entry(1'b1, 0, 1, 0, 0, 90));
+
+    // Empty buckets of a 75 ms unit, which only the ages of 31 that the reset leaves can fill.
+    // Sixteen subscribers 7 apart, met on consecutive cycles, reach their ring at 16 places 8 apart.
+    empty_units.committed = bucket(24, 8, 121, 1000);
+    empty_units.peak = bucket(24, 8, 121, 1000);
+    write_profile(1, 8, empty_units);
+    write_flow(1, 251, 8, 0, 0);
+    for (int index = 0; index < 16; index++) begin
+      write_sub(1, (66 + 7 * index) % NUM_SUBS, empty_units.committed, 0);
+      write_list(130 + index, {list_entry(0, 0), list_entry(0, 0), list_entry(251, (66 + 7 * index) % NUM_SUBS),
+                               list_entry(0, 0)});
+    end
+    write_group(41, group_entry(1'b1, 0, 16, 0, 0, 130));
     begin_exact();
     if (apb_count % 2 == 0) apb_read(ADDR_PARAMS, value);
     write_flow(1, 250, 7, 30976, 30976);
@@ -2119,6 +2200,15 @@ module mre_tb;
     apb_bound_on = 1'b1;
     check_flow_state(1, 250);
     if (flow_tokens[1][250][0] != 30976 - 2100) fail("bench: the short-pulse flow was not debited");
+
+    // FULL BUCKETS AFTER THE RESET
+    // Every age has passed the whole ring since the reset before these copies.
+    set_enable(1'b1);
+    while (now_t < 1200) @(posedge clk);
+    begin_exact();
+    offer(make_descriptor(0, 700, 41));
+    drain(300);
+    check_flow_state(1, 251);
   endtask
 
   // APB reset alone in mid-traffic at several phases (R5), and after an odd number of accesses (case 5).
@@ -2286,6 +2376,7 @@ module mre_tb;
     write64(counter_address(0, 3, YELLOW, 0), 64'h0000_0000_1234_5678);
     read64(counter_address(2, 3, GREEN, 1), word);
     if (word != 64'h0000_00FF_FFFF_FF00) fail($sformatf("byte counter reads %h after a write", word));
+    check_slice_counters(2);
     write64(counter_address(0, 2, 3, 0), 64'h55);
     if (NUM_CLASSES < 16) write64(counter_address(0, NUM_CLASSES, GREEN, 0), 64'h66);
     read64(counter_address(0, 2, 3, 0), word);

@@ -22,13 +22,13 @@ Oarlock-MRE is the downstream multicast replication and policing engine of a cab
 | SLVT share | at most 35% | slice 20.4%, top 22.7% (synthesis) | runs/r01 |
 | static IR drop | 0.5% slice, 2.5% top | not run | |
 | layers | slice M1-M5, top to M7, M8-M9 grid only | set in the flow and held by `scripts/check_floorplan.tcl` | runs/r03 |
-| sign-off | SIGNOFF PASS at both levels | lock, design and bench pass at both levels; mutants: top 26 of 30 and 14 of 20 in control logic (pass); slice 21 of 30 (26 needed), measured at e53e09c; the rest not run | `make test`, fb74f5c |
+| sign-off | SIGNOFF PASS at both levels | lock, design and bench pass at both levels; mutants: top 26 of 30 and 14 of 20 in control logic, slice 28 of 30 and 16 of 20 with its own bench (both pass); coverage passes at both levels; the rest not run | `make test`, fb74f5c |
 
 Open items with their figures are listed in `signoff/pending`.
 
 ## Known weaknesses
 
-- The testbench catches too few of the slice's mutants (21 of 30 where 26 are needed, `signoff/pending`); the top passes with 26 of 30 and 14 of 20, both at the bar. Each survivor is listed in the mutants report of `make test`; most of the slice's survivors need ages of 8 and above, which take idles of 65,000 cycles or more, beyond a short run.
+- The top's bench catches mutants at the bar and no more (26 of 30 and 14 of 20). The slice's survivors (2 of 30, 4 of 20) sit in the age ring's epoch read, the time step at T[13], the age of the last write, and read enables whose extra reads no output shows. Each is listed in the mutants report of `make test`.
 - The assertion at `rtl/top/mre_config_bus.sv:252` fires before reset has acted when registers start at random or at all ones in an RTL simulation. Sign-off's runs start the RTL at zero and strip assertions from netlists, so its checks do not see it.
 - The age rings shift all of their 4,108 flip-flops in every cycle, which costs clock power in every slice. The power check has not been run.
 - The design is about 53% larger than the plan's 111,000 cells at the lowest allowed `NUM_CLASSES` (runs/r01), and the die is 262.8 x 351.3 um against the plan's 226 x 290 um.
