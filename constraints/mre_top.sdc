@@ -67,6 +67,12 @@ set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$apb_outside -max 2500 [get_ports {scan_out[8]}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[8]}]
 
+# scan_en changes only with the tester's shift clock, and both modes hold it
+# by case analysis. The flow, which leaves it free, bounds it by the shift
+# period, so that its tree to some 7,000 scan flip-flops and the slices is
+# not sized for 900 MHz.
+set_max_delay 10000 -from [get_ports scan_en]
+
 # RESETS
 # Both resets enter through two-flop synchronizers and are asynchronous to
 # their clocks. Bound each to one period of its own clock and drop the hold check.

@@ -53,8 +53,11 @@ $(slice_work)/stamps/netlist: FORCE
 $(top_work)/stamps/netlist: FORCE
 	$(call digest,cat $(addprefix $(RTL_ROOT)/,$(TOP_SOURCES)) flow/sources.mk; $(call settings,top,DESIGN); $(call settings,top,LIBRARIES); $(call settings,top,SYNTHESIS); echo '$(DONT_USE_CELLS)')
 
-%/stamps/synth: FORCE
-	$(call digest,cat constraints/*.sdc flow/tcl/setup.tcl)
+$(slice_work)/stamps/synth: FORCE
+	$(call digest,cat constraints/mre_slice*.sdc flow/tcl/setup.tcl)
+
+$(top_work)/stamps/synth: FORCE
+	$(call digest,cat constraints/mre_top*.sdc flow/tcl/setup.tcl)
 
 $(slice_work)/stamps/floorplan: FORCE
 	$(call digest,$(call settings,slice,FLOORPLAN); cat flow/tcl/pins.tcl flow/tcl/pins_slice.tcl flow/tcl/macros_slice.tcl flow/tcl/pdn_slice.tcl flow/tcl/scan_insert.tcl)
