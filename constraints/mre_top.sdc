@@ -1,7 +1,9 @@
 source /opt/signoff/sdc.tcl
 
 # CLOCKS
-if {![info exists clk_period]} {
+# The mode files set the period, and the flow reads this file alone.
+set flow_constraints [expr {![info exists clk_period]}]
+if {$flow_constraints} {
   set clk_period 1111
 }
 create_clock -name clk -period $clk_period [get_ports clk]
@@ -71,7 +73,9 @@ set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[8]}]
 # by case analysis. The flow, which leaves it free, bounds it by the shift
 # period, so that its tree to some 7,000 scan flip-flops and the slices is
 # not sized for 900 MHz.
-set_max_delay 10000 -from [get_ports scan_en]
+if {$flow_constraints} {
+  set_max_delay 10000 -from [get_ports scan_en]
+}
 
 # RESETS
 # Both resets enter through two-flop synchronizers and are asynchronous to

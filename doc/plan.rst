@@ -16,7 +16,7 @@ Sizes
 =================  ==========================================  ===================
 item               value                                       unit
 =================  ==========================================  ===================
-``NUM_CLASSES``    8 (range 4 to 16, set in ``mre_pkg``)        classes
+``NUM_CLASSES``    4 (range 4 to 16, set in ``mre_pkg``)        classes
 session groups     512                                         per engine
 list words         2,048 of 64 bits, four 16-bit entries each  per engine
 flows              512 per slice, 2,048 in all                 service flows
