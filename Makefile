@@ -20,3 +20,9 @@ slice-picture top-picture: %-picture:
 	  openroad -exit -no_init scripts/layout_boxes.tcl
 	$${PYTHON_EXE:-/opt/eda/bin/python3} scripts/layout_picture.py $(BUILD)/pictures/$*_$(PICTURE_STAGE).boxes \
 	  $(BUILD)/pictures/$*_$(PICTURE_STAGE).png $(PICTURE_WIDTH)
+
+# OWN CHECKS
+# Scan shift and reset simulations of the final netlists, flat timing,
+# the clock report and the floorplan figures, as `make signoff` runs them.
+include scripts/checks_sim.mk
+include scripts/checks_measure.mk

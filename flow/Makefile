@@ -149,7 +149,7 @@ $(eval $(call stages,slice,))
 $(eval $(call stages,top,$(slice_view_files)))
 
 # SLICE VIEWS
-# Each corner is written in a session of its own, because with both loaded
+# Each corner is written in a tool run of its own, because with both loaded
 # the fast view takes the slow corner's clock-to-output.
 $(slice_views)/mre_slice_%.lib: $(slice_results)/$(SLICE_STAGE).odb flow/tcl/abstract.tcl
 	@mkdir -p $(slice_views)

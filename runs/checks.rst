@@ -47,3 +47,33 @@ Supplies are now connected after global placement, detailed placement and the cl
 -----------------------
 
 Its pytest cases (``tests/model/test_crosscheck.py``) feed it a wrong color, a late enqueue, missing and extra events, an empty log, a log with no trace lines, a missing file, a malformed line, a write inside the window, a cycle gap and one changed word in a 200-cycle log, and expect a failure from each.
+
+Scan shift simulation (``make scan-shift-slice``, ``make scan-shift-top``)
+--------------------------------------------------------------------------
+
+``scripts/scan_shift.py`` traces every chain in the netlist (length, inversion parity, clock root, each scan flip-flop and each slice chain used once), then shifts a pattern through all chains in Icarus with the kit's cell models and checks every bit at ``scan_out``. It passed on netlists written from the slice's placed, clock-tree and globally routed databases (8 chains of 908 or 909) and on the top's placed and clock-tree databases with the slice netlists (chains 0 to 7 of 4,412 to 4,416, chain 8 of 84). Bad netlists made by editing copies of the slice's and the top's placed netlists:
+
+- a scan input tied to 0: ``chain 7: the path reaches the constant 1'b0``
+- a flip-flop bypassed by moving its scan input to its predecessor's net: ``1 scan flip-flops are on no chain``
+- a scan enable tied to 0, which traces cleanly: the simulation got 258 of 258 bits wrong on chain 7
+- two of ``u_slice1``'s scan inputs swapped: ``chain 6: the path reaches input port scan_in[7]``
+- a chain length off by one either way given to the testbench, a missing netlist, a 5 s time-out and Icarus 12: each failed
+
+The models have no delay, so the simulation shows connection and shifting, not shift timing. The top's run takes about 15 minutes.
+
+Reset simulation (``make reset-simulation``)
+--------------------------------------------
+
+``scripts/reset_sim.py`` simulates the top netlist with the four slice netlists in Icarus, every register starting at X. Both resets are asserted from power-on, ``apb_presetn`` is released first and a CTRL read while ``clk`` is still in reset must end with PSLVERR, then ``rst_n`` is released and CTRL must read 0 with OKAY, then each reset is pulsed alone. ``desc_ready``, ``enq0_valid`` to ``enq3_valid``, ``apb_pready`` and ``apb_pslverr`` must be known from the end of reset on, and the ready and valid bits low. It passed on the placed and clock-tree netlists. A copy with ``u_egress0/enq_valid`` fed from its own output failed with ``enq0_valid`` unknown in 875 of 875 samples, and one with the same change to ``u_apb_slave/apb_pready`` failed with the reads never ending. The list and group memories read X in this simulation, and no traffic is driven.
+
+Flat timing, clock report and floorplan figures (``make flat-timing``, ``make clock-report``, ``make floorplan-figures``)
+-----------------------------------------------------------------------------------------------------------------------------
+
+``scripts/flat_timing.sh`` times the top netlist with four copies of the slice netlist in sta, each copy with its own SPEF, in both modes at SS and FF, one corner per run. ``scripts/clock_report.sh`` gives register and memory clock arrival, skew and insertion delay per level and flat. ``scripts/floorplan_figures.tcl`` gives slice utilization, channel widths and the SLVT share, and ``scripts/floorplan_figures_bench.sh`` reads the bench's figures. Bad inputs, each exiting 1:
+
+- flat timing: the slice's ``FF.spef`` removed (``FAIL no file``), a top netlist without ``u_slice2`` (``FAIL u_slice2 is not linked to the slice's netlist``), the slice's SPEF given as the top's (``163024 lines with an error or a name not found``), placement estimates given as extracted SPEF (``183 driven nets have no extracted parasitics``), a 45 s time-out
+- clock report: a missing SPEF (``FAIL 2 of 6 sta runs made``), a database without a tree (``FAIL no clock tree at mre_slice``)
+- floorplan figures: 12,000 slice cells swapped to SLVT (``SLVT is 50.7% ... above 35%``), ``u_slice0`` moved 5 um north (``channel of 14.98 um``), two list banks overlapping, a database before placement
+- bench figures: a malformed ``FIGURE`` line, a missing latency line, a latency of 14, a failing run, a missing log
+
+The flat and clock runs read a copy of the kit's sequential Liberty, written under ``build/ms``, with the clock gate's ``when`` condition removed; with the kit's file as it is, 960 slice endpoints went untimed in shift mode.

@@ -1,7 +1,7 @@
 r03: top placed with the slices hardened
 ========================================
 
-The top was synthesized at 4 classes against the placed slice's timing view, floorplanned with the four slices as blocks from the slice's abstract, and placed (``make slice-views top-place top-timing top-check-floorplan``, commit a99f065, after run r02). The slices' views were written from their placed database, one corner per session, without the ports' driving cell. Timing is with ideal clocks and placement parasitics, so paths inside the slices are outside this run: r02 covers them.
+The top was synthesized at 4 classes against the placed slice's timing view, floorplanned with the four slices as blocks from the slice's abstract, and placed (``make slice-views top-place top-timing top-check-floorplan``, commit a99f065, after run r02). The slices' views were written from their placed database, one corner per tool run, without the ports' driving cell. Timing is with ideal clocks and placement parasitics, so paths inside the slices are outside this run: r02 covers them.
 
 Results
 -------

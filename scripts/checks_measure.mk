@@ -1,0 +1,31 @@
+# MEASUREMENTS
+# Flat timing and the clock report read sign-off's netlists and SPEF
+# (MEASURE_SOURCE = signoff), the flow's final results (final), or netlists
+# and placement parasitics written from the flow's databases (estimate).
+# Each report lands in build/ms, and a target fails with its report.
+MEASURE_SOURCE ?= signoff
+MEASURE_OUT ?= build/ms
+FIGURES_STAGE ?= 6_final
+BENCH_LOG ?= build/signoff/mre_top/bench/run.test=workload.log
+
+measure_results = build/flow_$(1)/results/asap7/mre_$(1)/base
+measure_flow_home = $(or $(FLOW_HOME),/opt/orfs/flow)
+centre_column = $(shell sed -n 's/^export CENTRE_COLUMN *= *//p' flow/mre_top/config.mk)
+
+.PHONY: flat-timing clock-report floorplan-figures
+flat-timing clock-report:
+	@mkdir -p $(MEASURE_OUT)
+	FLAT_WORK=$(abspath $(MEASURE_OUT)) FLOW_HOME=$(measure_flow_home) bash scripts/$(subst -,_,$@).sh $(MEASURE_SOURCE) > $(MEASURE_OUT)/$(subst -,_,$@).rpt; \
+	  status=$$?; cat $(MEASURE_OUT)/$(subst -,_,$@).rpt; exit $$status
+
+floorplan-figures:
+	@mkdir -p $(MEASURE_OUT)
+	FIGURES_SLICE_ODB=$(call measure_results,slice)/$(FIGURES_STAGE).odb FIGURES_TOP_ODB=$(call measure_results,top)/$(FIGURES_STAGE).odb \
+	  CENTRE_COLUMN='$(centre_column)' openroad -exit -no_init -threads 1 scripts/floorplan_figures.tcl > $(MEASURE_OUT)/floorplan_figures.rpt 2>&1; \
+	  layout=$$?; \
+	  bash scripts/floorplan_figures_bench.sh '$(BENCH_LOG)' > $(MEASURE_OUT)/bench_figures.rpt 2>&1; \
+	  bench=$$?; \
+	  grep -v -E '^(OpenROAD|Features|This program|Components|\[INFO ORD)' $(MEASURE_OUT)/floorplan_figures.rpt; \
+	  cat $(MEASURE_OUT)/bench_figures.rpt; \
+	  grep -q '^floorplan_figures: pass' $(MEASURE_OUT)/floorplan_figures.rpt || layout=1; \
+	  [ $$layout -eq 0 ] && [ $$bench -eq 0 ]
