@@ -14,6 +14,12 @@ SLICE_STAGE ?= 3_place
 TIMING_STAGE ?= 3_place
 OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
 
+# The top's detailed route took 80 minutes for its first pass on four
+# threads, so it has ten. Each count is fixed, since the router repeats
+# its result only at the same count.
+slice_route_cores := 4
+top_route_cores := 10
+
 # LEVELS
 slice_config := $(MRE_ROOT)/flow/mre_slice/config.mk
 top_config := $(MRE_ROOT)/flow/mre_top/config.mk
@@ -108,7 +114,7 @@ $($(1)_results)/5_1_grt.odb: $($(1)_results)/4_cts.odb $($(1)_work)/stamps/route
 	+$(call orfs,$(1)) do-5_1_grt
 
 $($(1)_results)/5_route.odb: $($(1)_results)/5_1_grt.odb
-	+$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	+$(call orfs,$(1)) NUM_CORES=$($(1)_route_cores) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $($(1)_results)/6_final.odb: $($(1)_results)/5_route.odb $($(1)_work)/stamps/finish
 	+$(call orfs,$(1)) do-finish
