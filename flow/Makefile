@@ -154,6 +154,28 @@ slice_view_files := $(slice_views)/mre_slice.lef $(slice_views)/mre_slice_slow.l
 $(eval $(call stages,slice,))
 $(eval $(call stages,top,$(slice_view_files)))
 
+# SLICE ECO
+# The routed slice's last setup misses, as sign-off's run on the routed
+# database finds them in its parasitics, are mended by threshold swaps
+# alone. These keep every cell's footprint and so every routed wire.
+# The result is a flow variant of its own, whose 6_final.* then stand for
+# the slice.
+slice_eco := $(slice_work)/results/asap7/mre_slice/eco
+ECO_SETUP_MARGIN ?= 12
+
+$(slice_work)/stamps/eco: FORCE
+	$(call digest,cat flow/tcl/eco.tcl; echo $(ECO_SETUP_MARGIN))
+
+$(slice_eco)/6_final.gds: $(slice_results)/6_final.gds $(slice_work)/stamps/eco
+	rm -rf $(slice_eco)
+	+$(call orfs,slice) FLOW_VARIANT=eco ECO_SOURCE=$(slice_results)/6_final.odb ECO_SPEF_DIR=$(BUILD)/signoff/mre_slice/parasitics \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  RUN_SCRIPT=$(MRE_ROOT)/flow/tcl/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	+$(call orfs,slice) FLOW_VARIANT=eco do-6_report do-gds
+
+.PHONY: slice-eco
+slice-eco: $(slice_eco)/6_final.gds
+
 # SLICE VIEWS
 # Each corner is written in a tool run of its own, because with both loaded
 # the fast view takes the slow corner's clock-to-output.

@@ -1,10 +1,15 @@
 include = "signoff/mre_slice.limits.toml"
 design = "designs/mre_slice.json"
 
+# The routed slice is the flow's base variant; -D variant=eco judges the
+# threshold-swap ECO made on it (make slice-eco).
+[vars]
+variant = "base"
+
 [files]
 synth = "build/flow_slice/results/asap7/mre_slice/base/1_2_yosys.v"
-odb = "build/flow_slice/results/asap7/mre_slice/base/6_final.odb"
-gds = "build/flow_slice/results/asap7/mre_slice/base/6_final.gds"
+odb = "build/flow_slice/results/asap7/mre_slice/$variant/6_final.odb"
+gds = "build/flow_slice/results/asap7/mre_slice/$variant/6_final.gds"
 
 # MODES
 [[mode]]
