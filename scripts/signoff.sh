@@ -1,0 +1,60 @@
+#!/usr/bin/env bash
+# Rebuilds both levels to GDS, then runs sign-off and the project's own checks.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/signoff_all
+rm -rf "$out"
+mkdir -p "$out/status"
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  "$@" >"$out/$name.log" 2>&1
+  echo "$? $((SECONDS - start))" >"$out/status/$name"
+}
+
+slice_final=build/flow_slice/results/asap7/mre_slice/base/6_final
+top_final=build/flow_top/results/asap7/mre_top/base/6_final
+
+# LAYOUT
+step layout make handoff
+
+# SIGN-OFF
+# The slice's ECO reads the parasitics of its first run, and is judged in a
+# run of its own. The top's check of levels reads the slice's run from
+# build/signoff.
+step slice_signoff signoff run signoff/mre_slice.toml --out build/signoff/mre_slice
+step slice_eco make slice-eco
+step slice_eco_signoff signoff run signoff/mre_slice.toml -D variant=eco --out build/signoff/mre_slice_eco
+step top_signoff signoff run signoff/mre_top.toml --out build/signoff/mre_top
+
+# OWN CHECKS
+step macros tclsh scripts/check_macros.tcl $slice_final.v $top_final.v
+step scan_shift_slice make scan-shift-slice
+step scan_shift_top make scan-shift-top
+step reset_simulation make reset-simulation
+step flat_timing make flat-timing
+step clock_report make clock-report
+step floorplan_figures make floorplan-figures
+
+steps=(layout slice_signoff slice_eco slice_eco_signoff top_signoff macros scan_shift_slice scan_shift_top reset_simulation flat_timing
+  clock_report floorplan_figures)
+passed=0
+failed=0
+for name in "${steps[@]}"; do
+  read -r status seconds <"$out/status/$name"
+  if [ "$status" -eq 0 ]; then
+    echo "PASS  $name ($seconds s)"
+    passed=$((passed + 1))
+  else
+    echo "FAIL  $name ($seconds s), last lines of $out/$name.log:"
+    tail -n 15 "$out/$name.log" | sed 's/^/      /'
+    failed=$((failed + 1))
+  fi
+done
+grep -h "^SIGNOFF" "$out/slice_signoff.log" "$out/slice_eco_signoff.log" "$out/top_signoff.log"
+
+echo "signoff: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
