@@ -10,8 +10,16 @@ r01   both, 8 then 4 classes   synthesis     --           --         --         
                                                                                                   cells in all
 r02   slice, derived outline   placement     +149.4 ps    0          -4.5 ps     --        --     86.4 x 170.6 um, 49.6%   a99f065
 r03   top, slices hardened     placement     +28.4 ps     0          -8.0 ps     --        --     262.8 x 351.3 um         a99f065
+r04   slice, first full pass   GDS           -7.1 ps      -96.8 ps   -3.3 ps     0         0      52.6% of 14,193 um2      81bd844
+                                                                                                  core, 40,348 cells
+r05   top, on the slice's      global route  +0.7 ps      0          met (flow)  0         --     262.8 x 351.3 um,        81637ba
+      tree views                                                                                  48,684 cells
+r06   slice, ECO of r04        GDS           +15.4 ps     0          -3.3 ps     0         0      57 cells swapped         07456eb
+                                                                                                  to SLVT
+r07   slice, outline at 56%    global route  +83.3 ps     0          met (flow)  0         --     83.808 x 166.32 um,      c9b97fc
+                                                                                                  55.2%
 ====  =======================  ============  ===========  =========  ==========  ========  =====  =======================  =======
 
-No run has reached the clock tree, global or detailed routing, so there are no overflow or DRC figures yet.
+Figures of r04 and r06 are from sign-off's runs on the routed slice, in its own parasitics. The DRC column of r04 and r06 counts the detailed router's violations; sign-off's own DRC of the GDS is in the records. Figures of r05 and r07 are the flow's, at global route, where hold is met with the flow's 8 ps margin.
 
-Records: ``r01_first_synthesis.rst``, ``r02_slice_place.rst``, ``r03_top_place.rst``.
+Records: ``r01_first_synthesis.rst``, ``r02_slice_place.rst``, ``r03_top_place.rst``, ``r04_slice_route.rst``, ``r05_top_tree.rst``, ``r06_slice_signoff.rst``, ``r07_slice_frozen_outline.rst``. The own checks' failures on bad inputs are in ``checks.rst``.

@@ -1,0 +1,18 @@
+name,figure,value
+mre_slice,bench_copies_per_cycle,4
+mre_slice,bench_descriptors_per_cycle,1
+mre_slice,bench_latency_cycles,12
+mre_slice,bench_workload_end_ns,9644.9
+mre_slice,bench_workload_start_ns,7420.9
+mre_slice,cell_area_um2,5625.56
+mre_slice,core_area_um2,14192.8
+mre_slice,die_area_um2,14743.3
+mre_slice,excepted_endpoints,0
+mre_slice,exceptions,2
+mre_slice,hold_slack_ns,-0.00327
+mre_slice,period_ns,1.111
+mre_slice,power_mw,60.8813
+mre_slice,setup_slack_ns,-0.007089
+mre_slice,synth_cells,34827
+mre_slice,timed_endpoints,30302
+mre_slice,wire_length_um,271837

@@ -2,44 +2,54 @@
 
 Oarlock-MRE is the downstream multicast replication and policing engine of a cable head-end ASIC, built on ASAP7 for 900 MHz. It accepts one packet descriptor a cycle, shapes the traffic classes against their guaranteed shares, walks each session group's fan-out list one 64-bit word a cycle, polices every copy against its service flow's two buckets and its subscriber's bucket, and sends the surviving copies to the queue manager on four enqueue ports. The design is a top (`mre_top`) holding four hardened policing slices (`mre_slice`) and 34 SRAM macros.
 
-**The design is not signed off.** Both levels are synthesized and placed on their floorplans with setup met at the slow corner. Clock trees, routing, GDS and the full `signoff run` have not been made yet, so no level has a SIGNOFF PASS.
+**The design is not signed off.** The slice is routed to GDS with no routing violations, and two whole `signoff run`s have been made on it, before and after a threshold-swap ECO (run r06). Its misses are listed below and in `signoff/pending`. The top has its clock tree and global route with setup and hold met in the flow, and its detailed route was still running when this state was committed, so the top has no GDS and no whole sign-off run yet. No level has a SIGNOFF PASS.
 
-![The placed top: four slices in the corners, the list banks in the centre column](runs/top_place.png)
+![The routed slice: flow and subscriber banks in two columns on the west, the update loop in the centre, the age rings to the east](runs/slice_route.png)
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| copies per cycle | 4 | 4.000 | bench `test=workload`, signoff bench at both levels, 8ed4a5a |
-| descriptors per cycle | 1 | 1.000 | bench `test=workload`, 8ed4a5a |
-| latency, accept to first enqueue valid | at most 13 cycles | 12 | bench `test=workload`, 8ed4a5a |
-| main clock, setup at SS with 5% OCV | 1.111 ns | slice +149.4 ps, top +28.4 ps after placement, ideal clocks | runs/r02, runs/r03, a99f065 |
-| hold at FF | 0 ps or better | not judged before the clock tree | |
-| placed cells | about 111,000 | 169,918 synthesized at 4 classes | runs/r01 |
-| macros | 34, released shapes only | 34; `scripts/check_macros.tcl` passes on both netlists | runs/r03 |
-| slice utilization | 56% | 49.6% placed, outline sized for 56% after growth to routing | runs/r02, a99f065 |
+| copies per cycle | 4 | 4.000 | bench `test=workload`, sign-off bench at both levels, 7890ad0 |
+| descriptors per cycle | 1 | 1.000 | bench `test=workload`, 7890ad0 |
+| latency, accept to first enqueue valid | at most 13 cycles | 12 | bench `test=workload`, 7890ad0 |
+| main clock, setup at SS with 5% OCV | 1.111 ns | slice -7.1 ps routed, +15.4 ps after its threshold-swap ECO, in sign-off's parasitics; top: +0.7 ps at global route with the slice's tree views | runs/r06, runs/r05 |
+| hold at FF | 0 ps or better | slice -3.3 ps at 3 scan links; top: met in the flow at global route | runs/r06, runs/r05 |
+| placed cells | about 111,000 | 161,392 in the four routed slices (40,348 each, with 1,969 hold buffers and 2,652 taps) and 48,684 at the top at global route (with 9,875 hold buffers), 210,076 in all, against 169,918 synthesized | runs/r04, runs/r01 |
+| macros | 34, released shapes only | 34; `scripts/check_macros.tcl` passes on both netlists | runs/r03, runs/r04 |
+| slice utilization | 56% | 52.6% routed on 86.4 x 170.64 um; 55.2% at global route on the 83.808 x 166.32 um outline derived at 56% | runs/r04, runs/r07 |
 | channels | at most 10 um | 9.98 um | runs/r03 |
-| SLVT share | at most 35% | slice 20.4%, top 22.7% (synthesis) | runs/r01 |
-| static IR drop | 0.5% slice, 2.5% top | not run | |
+| SLVT share | at most 35% | slice 14.4%, top 10.2% of cells at the clock tree | `make floorplan-figures` on the clock-tree databases, 7207e95 |
+| static IR drop | 0.5% slice, 2.5% top | slice 0.60% (VDD), 0.59% (VSS); top: not run | runs/r06 |
 | layers | slice M1-M5, top to M7, M8-M9 grid only | set in the flow and held by `scripts/check_floorplan.tcl` | runs/r03 |
-| sign-off | SIGNOFF PASS at both levels | lock, design and bench pass at both levels; mutants: top 26 of 30 and 14 of 20 in control logic, slice 28 of 30 and 16 of 20 with its own bench (both pass); coverage passes at both levels; the rest not run | `make test`, fb74f5c |
+| coverage | 90% of lines and branches | 100% of lines and branches at the slice, 99.5% and 99.4% at the top | `make test`, 7890ad0 |
+| mutants | 26 of 30, 14 of 20 in control logic | top 26 and 14, slice 28 and 16 | `make test`, 7890ad0 |
+| sign-off | SIGNOFF PASS at both levels | slice: two whole runs, neither a pass; open misses are hold (-3.3 ps), data and clock slew, static drop (0.60%) and gate simulation, which fails on the top's RTL assertions before reset; the other checks passed; top: no whole run | runs/r06 |
 
 Open items with their figures are listed in `signoff/pending`.
 
+## RTL freeze
+
+The RTL is frozen at commit 8ed4a5a, the last commit that changed `rtl/`. The clock trees, the slice's routing and the top's global route called for no RTL change: the worst slice path, the bucket loop, met setup after global route, and the top's shaper loop met it after repair. After freeze, an RTL change needs a reason from a report, a review or a failing test, named in its commit. The slice outline derived from the routed cell area at 56% is 83.808 x 166.32 um (13,939 um2), and the top's die on it 257.616 x 342.64 um (88,269 um2) (runs/r07). The full pass here still stands on the 86.4 x 170.64 um slice and the 262.8 x 351.27 um top.
+
 ## Known weaknesses
 
+- The top's detailed route is slow: its first pass took 80 minutes on four threads, against 40 for the slice, although global routing used only 11% of the top's tracks. The cause has not been found.
+- The top was built against the slice's timing views from its clock tree database, not from the routed slice. A top balanced to such views missed hold on the routed views elsewhere, so the top needs flat and sign-off timing on the routed views before its hold can be trusted.
+- Flat timing on the clock-tree databases missed hold by 9 ps on a path out of a slice (`u_slice0/cfg_rdata[53]` to `u_config_bus/holding[21]`), which the top alone, timed against the slice's views, does not see.
+- The top's clock tree spreads its register arrivals from 273 to 648 ps, and hold repair after it inserted 9,591 buffers, mostly on scan links between registers on different gated branches.
 - The top's bench catches mutants at the bar and no more (26 of 30 and 14 of 20). The slice's survivors (2 of 30, 4 of 20) sit in the age ring's epoch read, the time step at T[13], the age of the last write, and read enables whose extra reads no output shows. Each is listed in the mutants report of `make test`.
 - The assertion at `rtl/top/mre_config_bus.sv:252` fires before reset has acted when registers start at random or at all ones in an RTL simulation. Sign-off's runs start the RTL at zero and strip assertions from netlists, so its checks do not see it.
-- The age rings shift all of their 4,108 flip-flops in every cycle, which costs clock power in every slice. The power check has not been run.
-- The design is about 53% larger than the plan's 111,000 cells at the lowest allowed `NUM_CLASSES` (runs/r01), and the die is 262.8 x 351.3 um against the plan's 226 x 290 um.
-- Line and branch coverage is not yet part of `make test`.
+- The age rings shift all of their 4,108 flip-flops in every cycle, which costs clock power in every slice.
+- The design is about 45% larger than the plan's 111,000 cells at the lowest allowed `NUM_CLASSES` (runs/r01), and the die is 262.8 x 351.3 um against the plan's 226 x 290 um.
+- The scan shift and reset simulations use cell models without delay, and the reset simulation drives no traffic and reads X from the top's memories.
 
 ## Layout
 
 | path | contents |
 |---|---|
 | `rtl/` | SystemVerilog: `mre_pkg.sv`, `top/`, `slice/`, memory wrappers in `mem/`, clock gate and synchronizer in `lib/` |
-| `tb/` | the self-checking top-level testbench (twelve runs) |
+| `tb/` | the self-checking top-level testbench (twelve runs) and the slice's own bench |
 | `model/` | the reference model and its cross-check of a testbench trace |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | the flow: `Makefile`, per-level `config.mk` and the Tcl library |
@@ -49,6 +59,7 @@ Open items with their figures are listed in `signoff/pending`.
 | `doc/` | the plan (specification), the interface, the memory map, the design review and the integration notes |
 | `runs/` | the run table and a record of each run that decided something |
 | `sim/models/` | behavioural models of the two macro shapes that the kit ships without a usable model |
+| `sim/scan/`, `sim/reset/` | the testbenches of the scan shift and reset simulations |
 
 ## Tools
 
@@ -60,6 +71,18 @@ The project needs the machine's `signoff` command (the project's sign-off), Open
 make test
 ```
 
-It runs `signoff run --only lock,design,bench,mutants` at both levels, the model's tests and its cross-check of the traced bench run, the slice from a clean build through global placement with the project's macro, constraint, supply, floorplan and scan checks, and `signoff run --early` at both levels. It ends with a line `ci: N passed, M failed`, and takes about 30 minutes on this machine's 15 cores.
+It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, the model's tests and its cross-check of the traced bench run, the slice from a clean build through global placement with the project's macro, constraint, supply, floorplan and scan checks, and `signoff run --early` at both levels. It ends with a line `ci: N passed, M failed`, and takes 23 to 28 minutes on this machine's 15 cores.
 
-Other targets: `make slice-place`, `make top-place` (each stage saves its database under `build/`), `make slice-timing`, `make top-timing`, `make slice-check-floorplan`, `make cell-count`, `make check-macros`, `make slice-picture`, `make top-picture`.
+Other targets:
+
+| target | what it does |
+|---|---|
+| `make slice-place`, `slice-cts`, `slice-global-route`, `slice-route`, `slice-final`, `slice-gds` and the same for `top-` | each stage saves its database under `build/`, and a stage is redone when the content of its inputs changes |
+| `make SLICE_STAGE=6_final slice-views` | the slice's LEF and Liberty by corner, one corner per tool run |
+| `make handoff` | both levels to GDS, with GDS, LEF, Liberty, netlist, SPEF and SDC of each in `build/handoff` |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at the slice and the top, and the project's own checks, each reported |
+| `make scan-shift-slice`, `scan-shift-top`, `reset-simulation` | the scan shift simulation through every chain and the four-state reset simulation in Icarus, on the final netlists |
+| `make flat-timing`, `clock-report`, `floorplan-figures` | flat timing across the hierarchy, skew and insertion delay per level and flat, and slice utilization, channels, SLVT share and the bench's figures |
+| `make slice-timing`, `top-timing`, `slice-check-floorplan`, `cell-count`, `check-macros`, `slice-picture`, `top-picture` | reports and checks on a level's database |
+
+Scan shift, reset simulation, flat timing, the clock report and the floorplan figures stand in for what `signoff` does not measure. Each was seen to fail on a bad input (runs/checks.rst).
