@@ -211,6 +211,13 @@ Slice outline
 
 ``scripts/slice_outline.tcl`` sizes the slice from its synthesized netlist at 4 classes: 4,680 um2 of cells, 530 um2 more for the 7,268 scan flip-flops, 148 um2 of hold buffers and 1,766 um2 of macros, grown by 1.15 to routing, give a core of 14,156 um2 at 56%. At 2:1 that is a core of 84.24 x 168.48 um and a die of 86.4 x 170.64 um. The top's die follows as two slice columns, a 70 um centre column and two 10 um channels across (262.8 um), and two slice rows and a 10 um channel up (351.27 um).
 
+The routed slice of the first full pass holds 5,703 um2 of cells and 1,766 um2 of memories. At 56% of that, and 2:1, the outline becomes a core of 81.648 x 164.16 um and a die of 83.808 x 166.32 um, and the top's die 257.616 x 342.64 um by the same rule. A slice on that outline reached global route with no overflow and met setup there. The full pass itself stands on the 86.4 x 170.64 um outline.
+
+RTL freeze
+----------
+
+We froze the RTL at commit 8ed4a5a, the last commit that changed ``rtl/``. The first full pass, with both clock trees, the slice's routing and sign-off and the top's global route, called for no change to the synthesized logic. It did find one fault that synthesis does not see: the top's assertions judge state before reset has acted when registers start at random, which fails the slice's gate simulation. Their guard is the first change due after freeze, and it has not been made. Any change after freeze needs a reason from a report, a review or a failing test, named in its commit.
+
 Clocks and resets
 -----------------
 

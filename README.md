@@ -30,7 +30,7 @@ Open items with their figures are listed in `signoff/pending`.
 
 ## RTL freeze
 
-The RTL is frozen at commit 8ed4a5a, the last commit that changed `rtl/`. The clock trees, the slice's routing and the top's global route called for no RTL change: the worst slice path, the bucket loop, met setup after global route, and the top's shaper loop met it after repair. After freeze, an RTL change needs a reason from a report, a review or a failing test, named in its commit. The slice outline derived from the routed cell area at 56% is 83.808 x 166.32 um (13,939 um2), and the top's die on it 257.616 x 342.64 um (88,269 um2) (runs/r07). The full pass here still stands on the 86.4 x 170.64 um slice and the 262.8 x 351.27 um top.
+The RTL is frozen at commit 8ed4a5a, the last commit that changed `rtl/`. The clock trees, the slice's routing and sign-off and the top's global route called for no change to the synthesized logic: the bucket loop, the slice's worst path, met setup after its ECO, and the top's shaper loop met it after repair. The slice's gate simulation found one fault that synthesis does not see, the top's assertions judging state before reset has acted, and their guard is the first change due after freeze. It has not been made. After freeze, an RTL change needs a reason from a report, a review or a failing test, named in its commit. The slice outline derived from the routed cell area at 56% is 83.808 x 166.32 um (13,939 um2), and the top's die on it 257.616 x 342.64 um (88,269 um2) (runs/r07). The full pass here still stands on the 86.4 x 170.64 um slice and the 262.8 x 351.27 um top.
 
 ## Known weaknesses
 
