@@ -39,8 +39,9 @@ The RTL is frozen at commit 8ed4a5a, the last commit that changed `rtl/`. The cl
 - Flat timing on the clock-tree databases missed hold by 9 ps on a path out of a slice (`u_slice0/cfg_rdata[53]` to `u_config_bus/holding[21]`), which the top alone, timed against the slice's views, does not see.
 - The top's clock tree spreads its register arrivals from 273 to 648 ps, and hold repair after it inserted 9,591 buffers, mostly on scan links between registers on different gated branches.
 - The top's bench catches mutants at the bar and no more (26 of 30 and 14 of 20). The slice's survivors (2 of 30, 4 of 20) sit in the age ring's epoch read, the time step at T[13], the age of the last write, and read enables whose extra reads no output shows. Each is listed in the mutants report of `make test`.
-- The assertion at `rtl/top/mre_config_bus.sv:252` fires before reset has acted when registers start at random or at all ones in an RTL simulation. Sign-off's runs start the RTL at zero and strip assertions from netlists, so its checks do not see it.
-- The age rings shift all of their 4,108 flip-flops in every cycle, which costs clock power in every slice.
+- The top's assertions (`rtl/top/mre_shaper.sv:239`, `rtl/top/mre_config_bus.sv:252`) fire in the first cycle when registers start at random or at all ones, because their guard is a synchronized reset register that starts unknown too. Sign-off's gate simulation of the slice, whose bench runs the top's RTL around the slice's netlist, fails on it in every run (runs/r06). A guard on the raw reset input would mend it; it has not been made.
+- The age rings shift all of their 4,108 flip-flops in every cycle, which costs clock power in every slice (the routed slice reads 60.9 mW in sign-off's power check, runs/r06).
+- The slice's static drop is 0.60% against its 0.5% share, with the grid fed from its 48 M5 pin shapes (runs/r06).
 - The design is about 45% larger than the plan's 111,000 cells at the lowest allowed `NUM_CLASSES` (runs/r01), and the die is 262.8 x 351.3 um against the plan's 226 x 290 um.
 - The scan shift and reset simulations use cell models without delay, and the reset simulation drives no traffic and reads X from the top's memories.
 
