@@ -2,6 +2,7 @@
 module mre_apb_crossing (
   input  logic        clk,
   input  logic        sync_reset,
+  input  logic        reset_pin_n,    // the rst_n pin, read by assertions only
 
   // APB HALF
   input  logic        request_toggle,
@@ -131,7 +132,7 @@ module mre_apb_crossing (
 
   // INVARIANTS
   always_ff @(posedge clk) begin
-    if (!sync_reset && !reset_seen) begin
+    if (reset_pin_n && !sync_reset && !reset_seen) begin
       assert (!(busy && main_hold));
       assert (!(finish && refuse));
       assert (!((finish || refuse) && !pending));

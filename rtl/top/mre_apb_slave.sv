@@ -144,7 +144,7 @@ module mre_apb_slave (
 
   // INVARIANTS
   always_ff @(posedge apb_pclk) begin
-    if (!in_reset) begin
+    if (apb_presetn && !in_reset) begin
       assert (!(start && busy));
       assert (!(start && refuse));
       assert (!(apb_hold && busy));

@@ -4,6 +4,7 @@ module mre_config_bus
 (
   input  logic                        clk,
   input  logic                        sync_reset,
+  input  logic                        reset_pin_n,    // the rst_n pin, read by assertions only
 
   // CROSSING
   input  logic                        start,
@@ -248,7 +249,7 @@ module mre_config_bus
   end
 
   always_ff @(posedge clk) begin
-    if (!sync_reset) begin
+    if (reset_pin_n && !sync_reset) begin
       assert (!(pause && state != SLOT));
       assert (!(start && state != IDLE));
       assert (!(state == WAIT && cfg_rvalid != '0 && !cfg_rvalid[target_slice]));

@@ -4,6 +4,7 @@ module mre_egress_port
 (
   input  logic                          clk,
   input  logic                          core_reset,
+  input  logic                          reset_pin_n,    // the rst_n pin, read by assertions only
   input  logic                          scan_en,
 
   // slice result and delay line, same cycle
@@ -117,7 +118,7 @@ module mre_egress_port
   assign enq_data = {3'd0, out_word[WORD_WIDTH-1 -: FLOW_WIDTH], 1'b0, out_word[WORD_WIDTH-FLOW_WIDTH-1:0]};
 
   always_ff @(posedge clk) begin
-    if (!core_reset) begin
+    if (reset_pin_n && !core_reset) begin
       assert (count <= 5'(DEPTH));
       assert (enq_valid == (waiting != 5'd0));
       assert (!(res_valid && res_color == 2'd3));

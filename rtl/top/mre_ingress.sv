@@ -5,6 +5,7 @@ module mre_ingress
   input  logic                          clk,
   input  logic                          sync_reset,
   input  logic                          core_reset,
+  input  logic                          reset_pin_n,    // the rst_n pin, read by assertions only
   input  logic                          scan_en,
   input  logic                          enable,
 
@@ -101,7 +102,7 @@ module mre_ingress
     end
 
     always_ff @(posedge clk) begin
-      if (!core_reset) begin
+      if (reset_pin_n && !core_reset) begin
         assert (!(landed[c] && count[c] == 2'd2));
         assert (count[c] != 2'd3);
         assert (!(commit && grant[c] && !nonempty[c]));

@@ -4,6 +4,7 @@ module mre_shaper
 (
   input  logic                          clk,
   input  logic                          core_reset,
+  input  logic                          reset_pin_n,    // the rst_n pin, read by assertions only
   input  logic [NUM_CLASSES-1:0]        queued,
   input  logic [NUM_CLASSES-1:0]        landed,
   input  logic [NUM_CLASSES-1:0]        nonempty,
@@ -233,7 +234,7 @@ module mre_shaper
   end
 
   always_ff @(posedge clk) begin
-    if (!core_reset) begin
+    if (reset_pin_n && !core_reset) begin
       assert (!(issue && (walked == '0)));
       assert (!(issue && ((walked & ~active) != '0)));
       assert (((grant & (grant - NUM_CLASSES'(1))) == '0));

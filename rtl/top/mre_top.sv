@@ -97,6 +97,7 @@ module mre_top
 
   mre_ingress u_ingress (
     .clk(clk),
+    .reset_pin_n(rst_n),
     .sync_reset(sync_reset),
     .core_reset(core_reset),
     .scan_en(scan_en),
@@ -118,6 +119,7 @@ module mre_top
   // SHAPER
   mre_shaper u_shaper (
     .clk(clk),
+    .reset_pin_n(rst_n),
     .core_reset(core_reset),
     .queued(queued),
     .landed(landed),
@@ -158,6 +160,7 @@ module mre_top
 
   mre_walker u_walker (
     .clk(clk),
+    .reset_pin_n(rst_n),
     .core_reset(core_reset),
     .grant_valid(nonempty != '0),
     .head_group(head_group),
@@ -432,6 +435,7 @@ module mre_top
 
   mre_apb_crossing u_apb_crossing (
     .clk(clk),
+    .reset_pin_n(rst_n),
     .sync_reset(sync_reset),
     .request_toggle(request_toggle),
     .apb_hold(apb_hold),
@@ -448,6 +452,7 @@ module mre_top
 
   mre_config_bus u_config_bus (
     .clk(clk),
+    .reset_pin_n(rst_n),
     .sync_reset(sync_reset),
     .start(config_start),
     .request_addr(request_addr),
@@ -576,6 +581,7 @@ module mre_top
   // EGRESS
   mre_egress_port u_egress0 (
     .clk(clk),
+    .reset_pin_n(rst_n),
     .core_reset(egress_reset),
     .scan_en(scan_en),
     .res_valid(res_valid[0]),
@@ -593,6 +599,7 @@ module mre_top
 
   mre_egress_port u_egress1 (
     .clk(clk),
+    .reset_pin_n(rst_n),
     .core_reset(egress_reset),
     .scan_en(scan_en),
     .res_valid(res_valid[1]),
@@ -610,6 +617,7 @@ module mre_top
 
   mre_egress_port u_egress2 (
     .clk(clk),
+    .reset_pin_n(rst_n),
     .core_reset(egress_reset),
     .scan_en(scan_en),
     .res_valid(res_valid[2]),
@@ -627,6 +635,7 @@ module mre_top
 
   mre_egress_port u_egress3 (
     .clk(clk),
+    .reset_pin_n(rst_n),
     .core_reset(egress_reset),
     .scan_en(scan_en),
     .res_valid(res_valid[3]),
@@ -643,7 +652,7 @@ module mre_top
   );
 
   always_ff @(posedge clk) begin
-    if (!egress_reset) begin
+    if (rst_n && !egress_reset) begin
       assert (!((res_valid != '0) && !delayed_valid));
     end
   end

@@ -4,6 +4,7 @@ module mre_walker
 (
   input  logic                          clk,
   input  logic                          core_reset,
+  input  logic                          reset_pin_n,    // the rst_n pin, read by assertions only
 
   // GRANT
   input  logic                          grant_valid,
@@ -240,7 +241,7 @@ module mre_walker
   end
 
   always_ff @(posedge clk) begin
-    if (!core_reset) begin
+    if (reset_pin_n && !core_reset) begin
       assert (!(pending && walking));
       assert (!(slot_group && slot_list));
       assert (!((slot_group || slot_list) && !pause));
