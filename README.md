@@ -30,7 +30,7 @@ Open items with their figures are listed in `signoff/pending`.
 
 ## RTL freeze
 
-The RTL is frozen at commit 8ed4a5a, the last commit that changed `rtl/`. The clock trees, the slice's routing and sign-off and the top's global route called for no change to the synthesized logic: the bucket loop, the slice's worst path, met setup after its ECO, and the top's shaper loop met it after repair. The slice's gate simulation found one fault that synthesis does not see, the top's assertions judging state before reset has acted, and their guard is the first change due after freeze. It has not been made. After freeze, an RTL change needs a reason from a report, a review or a failing test, named in its commit. The slice outline derived from the routed cell area at 56% is 83.808 x 166.32 um (13,939 um2), and the top's die on it 257.616 x 342.64 um (88,269 um2) (runs/r07). The full pass here still stands on the 86.4 x 170.64 um slice and the 262.8 x 351.27 um top.
+The RTL is frozen at commit 8ed4a5a, the last commit that changed `rtl/`. The clock trees, the slice's routing and sign-off and the top's global route called for no change to the synthesized logic: the bucket loop, the slice's worst path, met setup after its ECO, and the top's shaper loop met it after repair. The slice's gate simulation found one fault that synthesis does not see, the top's assertions judging state before reset has acted. Their guard, which now also needs the domain's reset pin released, is the first change after freeze (commit fadacbb); synthesis reads no assertion, so the netlists are unchanged. After freeze, an RTL change needs a reason from a report, a review or a failing test, named in its commit. The slice outline derived from the routed cell area at 56% is 83.808 x 166.32 um (13,939 um2), and the top's die on it 257.616 x 342.64 um (88,269 um2) (runs/r07). The full pass here still stands on the 86.4 x 170.64 um slice and the 262.8 x 351.27 um top.
 
 ## Known weaknesses
 
@@ -39,7 +39,7 @@ The RTL is frozen at commit 8ed4a5a, the last commit that changed `rtl/`. The cl
 - Flat timing on the clock-tree databases missed hold by 9 ps on a path out of a slice (`u_slice0/cfg_rdata[53]` to `u_config_bus/holding[21]`), which the top alone, timed against the slice's views, does not see.
 - The top's clock tree spreads its register arrivals from 273 to 648 ps, and hold repair after it inserted 9,591 buffers, mostly on scan links between registers on different gated branches.
 - The top's bench catches mutants at the bar and no more (26 of 30 and 14 of 20). The slice's survivors (2 of 30, 4 of 20) sit in the age ring's epoch read, the time step at T[13], the age of the last write, and read enables whose extra reads no output shows. Each is listed in the mutants report of `make test`.
-- The top's assertions (`rtl/top/mre_shaper.sv:239`, `rtl/top/mre_config_bus.sv:252`) fire in the first cycle when registers start at random or at all ones, because their guard is a synchronized reset register that starts unknown too. Sign-off's gate simulation of the slice, whose bench runs the top's RTL around the slice's netlist, fails on it in every run (runs/r06). A guard on the raw reset input would mend it; it has not been made.
+- The top's assertions (`rtl/top/mre_shaper.sv:239`, `rtl/top/mre_config_bus.sv:252`) fire in the first cycle when registers start at random or at all ones, because their guard is a synchronized reset register that starts unknown too. Sign-off's gate simulation of the slice, whose bench runs the top's RTL around the slice's netlist, failed on it in every run (runs/r06). Commit fadacbb guards them on the reset pins too. The slice's own assertions (`rtl/slice/mre_slice.sv:733`) have the same guard as before, which the top's gate simulation will meet; changing them would change the slice's RTL under its finished layout.
 - The age rings shift all of their 4,108 flip-flops in every cycle, which costs clock power in every slice (the routed slice reads 60.9 mW in sign-off's power check, runs/r06).
 - The slice's static drop is 0.60% against its 0.5% share, with the grid fed from its 48 M5 pin shapes (runs/r06).
 - The design is about 45% larger than the plan's 111,000 cells at the lowest allowed `NUM_CLASSES` (runs/r01), and the die is 262.8 x 351.3 um against the plan's 226 x 290 um.
