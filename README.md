@@ -19,7 +19,7 @@ Oarlock-MRE is the downstream multicast replication and policing engine of a cab
 | macros | 34, released shapes only | 34; `scripts/check_macros.tcl` passes on both netlists | runs/r03, runs/r04 |
 | slice utilization | 56% | 52.6% routed on 86.4 x 170.64 um; 55.2% at global route on the 83.808 x 166.32 um outline derived at 56% | runs/r04, runs/r07 |
 | channels | at most 10 um | 9.98 um | runs/r03 |
-| SLVT share | at most 35% | slice 14.4%, top 10.2% of cells at the clock tree | `make floorplan-figures` on the clock-tree databases, 7207e95 |
+| SLVT share | at most 35% | slice 14.4%, top 10.2% of cells at the clock tree | `make floorplan-figures FIGURES_STAGE=4_cts`, 7207e95 |
 | static IR drop | 0.5% slice, 2.5% top | slice 0.60% (VDD), 0.59% (VSS); top: not run | runs/r06 |
 | layers | slice M1-M5, top to M7, M8-M9 grid only | set in the flow and held by `scripts/check_floorplan.tcl` | runs/r03 |
 | coverage | 90% of lines and branches | 100% of lines and branches at the slice, 99.5% and 99.4% at the top | `make test`, 7890ad0 |
@@ -34,7 +34,7 @@ The RTL is frozen at commit 8ed4a5a, the last commit that changed `rtl/`. The cl
 
 ## Known weaknesses
 
-- The top's detailed route is slow: its first pass took 80 minutes on four threads, against 40 for the slice, although global routing used only 11% of the top's tracks. The cause has not been found.
+- The top's detailed route is slow: its first pass had not ended after 78 minutes on four threads, and took about 40 on ten, against 40 on four for the slice, although global routing used only 11% of the top's tracks. The cause has not been found.
 - The top was built against the slice's timing views from its clock tree database, not from the routed slice. A top balanced to such views missed hold on the routed views elsewhere, so the top needs flat and sign-off timing on the routed views before its hold can be trusted.
 - Flat timing on the clock-tree databases missed hold by 9 ps on a path out of a slice (`u_slice0/cfg_rdata[53]` to `u_config_bus/holding[21]`), which the top alone, timed against the slice's views, does not see.
 - The top's clock tree spreads its register arrivals from 273 to 648 ps, and hold repair after it inserted 9,591 buffers, mostly on scan links between registers on different gated branches.
@@ -42,7 +42,7 @@ The RTL is frozen at commit 8ed4a5a, the last commit that changed `rtl/`. The cl
 - The top's assertions (`rtl/top/mre_shaper.sv:239`, `rtl/top/mre_config_bus.sv:252`) fire in the first cycle when registers start at random or at all ones, because their guard is a synchronized reset register that starts unknown too. Sign-off's gate simulation of the slice, whose bench runs the top's RTL around the slice's netlist, failed on it in every run (runs/r06). Commit fadacbb guards them on the reset pins too. The slice's own assertions (`rtl/slice/mre_slice.sv:733`) have the same guard as before, which the top's gate simulation will meet; changing them would change the slice's RTL under its finished layout.
 - The age rings shift all of their 4,108 flip-flops in every cycle, which costs clock power in every slice (the routed slice reads 60.9 mW in sign-off's power check, runs/r06).
 - The slice's static drop is 0.60% against its 0.5% share, with the grid fed from its 48 M5 pin shapes (runs/r06).
-- The design is about 45% larger than the plan's 111,000 cells at the lowest allowed `NUM_CLASSES` (runs/r01), and the die is 262.8 x 351.3 um against the plan's 226 x 290 um.
+- The design is larger than the plan's 111,000 cells at the lowest allowed `NUM_CLASSES`: 53% more synthesized (runs/r01), and 89% more once placed with taps, clock buffers and hold buffers. The die is 262.8 x 351.3 um against the plan's 226 x 290 um.
 - The scan shift and reset simulations use cell models without delay, and the reset simulation drives no traffic and reads X from the top's memories.
 
 ## Layout
