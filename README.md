@@ -43,6 +43,7 @@ The RTL is frozen at commit 8ed4a5a, the last commit that changed `rtl/`. The cl
 - The age rings shift all of their 4,108 flip-flops in every cycle, which costs clock power in every slice (the routed slice reads 60.9 mW in sign-off's power check, runs/r06).
 - The slice's static drop is 0.60% against its 0.5% share, with the grid fed from its 48 M5 pin shapes (runs/r06).
 - The design is larger than the plan's 111,000 cells at the lowest allowed `NUM_CLASSES`: 53% more synthesized (runs/r01), and 89% more once placed with taps, clock buffers and hold buffers. The die is 262.8 x 351.3 um against the plan's 226 x 290 um.
+- `make signoff` has not been run end to end from a clean checkout; its steps were run one by one here, and the top's never reached its end.
 - The scan shift and reset simulations use cell models without delay, and the reset simulation drives no traffic and reads X from the top's memories.
 
 ## Layout
