@@ -44,6 +44,14 @@ On the ECO's database setup passed. Hold still missed at 7 endpoints by 3.3 ps a
 
 The rest of the second run is in the run table of ``runs/README.rst`` and in ``signoff/pending``.
 
+Gate simulation again
+---------------------
+
+After the top's assertions were guarded on the reset pins as well (commit fadacbb), ``signoff run signoff/mre_slice.toml -D variant=eco --only gatesim`` passed every run on the synthesized and the final netlist, from three random starts and from all ones. It failed only on the pending row that still stood for it, which has since been removed::
+
+    FAIL  gatesim      24 of 25 items passed, 1026 s
+            fail pending/*: nothing fails under the pending row mre_slice:gatesim: remove the row
+
 Own checks on the routed slice
 ------------------------------
 

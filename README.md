@@ -24,7 +24,7 @@ Oarlock-MRE is the downstream multicast replication and policing engine of a cab
 | layers | slice M1-M5, top to M7, M8-M9 grid only | set in the flow and held by `scripts/check_floorplan.tcl` | runs/r03 |
 | coverage | 90% of lines and branches | 100% of lines and branches at the slice, 99.5% and 99.4% at the top | `make test`, 7890ad0 |
 | mutants | 26 of 30, 14 of 20 in control logic | top 26 and 14, slice 28 and 16 | `make test`, 7890ad0 |
-| sign-off | SIGNOFF PASS at both levels | slice: two whole runs, neither a pass; open misses are hold (-3.3 ps), data and clock slew, static drop (0.60%) and gate simulation, which fails on the top's RTL assertions before reset; the other checks passed; top: no whole run | runs/r06 |
+| sign-off | SIGNOFF PASS at both levels | slice: two whole runs, neither a pass; open misses are hold (-3.3 ps), data and clock slew and static drop (0.60%); gate simulation, which failed on the top's RTL assertions before reset, passed after their guard was mended; the other checks passed; top: no whole run | runs/r06 |
 
 Open items with their figures are listed in `signoff/pending`.
 
