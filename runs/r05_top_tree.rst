@@ -28,3 +28,16 @@ With the bound, the repair after the tree needed five resized cells for setup an
             647.66 network latency u_list_bank6/u_macro/clk
 
 Most hold endpoints are scan inputs (``SI``) of links between registers on different gated branches. The top's register latencies spread from 273 to 648 ps, with most registers between 500 and 600 ps: the tree builder balances each clock gate's branch only coarsely against the rest, and the slice pins at 214 to 273 ps pull the other registers late. A tree with the gated branches balanced more closely would need fewer hold buffers. That was not tried.
+
+Detailed route
+--------------
+
+The top's detailed route (``make SLICE_STAGE=4_cts top-final``) first ran on four threads. Its first pass had reached 90% after 78 minutes, against 40 minutes for the whole first pass of the slice, so it was stopped and started again on ten threads (commit d0e2783), where the first pass took about 40 minutes::
+
+    [INFO DRT-0199]   Number of violations = 13510.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+    Short                0   1163     52    404     12     95     29     99      1      3
+    eolKeepOut           0   4299      0    477      0    273      0     33      0      0
+    [INFO DRT-0199]   Number of violations = 1777.
+
+Global routing used 11% of the top's tracks over the whole die, but the top's 48,684 cells, 9,875 of them hold buffers, stand in the 70 um centre column between the list banks, where M2 and M3 are as crowded as in the slice. Most violations are end-of-line keep-outs and shorts on M2 and M3 there, as in the slice. The third pass was running when this record was written, so the top has no routed database, GDS or sign-off run yet.
