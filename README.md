@@ -34,7 +34,7 @@ The RTL is frozen at commit 8ed4a5a, the last commit that changed `rtl/`. The cl
 
 ## Known weaknesses
 
-- The top's detailed route is slow: its first pass had not ended after 78 minutes on four threads, and took about 40 on ten, against 40 on four for the slice, although global routing used only 11% of the top's tracks. The cause has not been found.
+- The top's detailed route is slow: its first pass had not ended after 78 minutes on four threads, and took about 40 on ten, against 40 on four for the slice, although global routing used only 11% of the top's tracks. Its violations sit on M2 and M3, where the top's 48,684 cells crowd the 70 um centre column (runs/r05). A wider column or fewer hold buffers would ease it; neither was tried.
 - The top was built against the slice's timing views from its clock tree database, not from the routed slice. A top balanced to such views missed hold on the routed views elsewhere, so the top needs flat and sign-off timing on the routed views before its hold can be trusted.
 - Flat timing on the clock-tree databases missed hold by 9 ps on a path out of a slice (`u_slice0/cfg_rdata[53]` to `u_config_bus/holding[21]`), which the top alone, timed against the slice's views, does not see.
 - The top's clock tree spreads its register arrivals from 273 to 648 ps, and hold repair after it inserted 9,591 buffers, mostly on scan links between registers on different gated branches.
