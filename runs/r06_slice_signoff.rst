@@ -42,7 +42,7 @@ On the ECO's database setup passed. Hold still missed at 7 endpoints by 3.3 ps a
 
     fail hold/func/FF: -0.00327 ns (at least 0), u_sub_refill/refill[1]$_SDFF_PP1_/QN to kind[58]$_SDFF_PN0_/SI; 7 of 15075 endpoints miss, by 0.01181 ns in all
 
-The rest of the second run is in the run table of ``runs/README.rst`` and in ``signoff/pending``.
+With the pending rows of the first run taken out, the second run passed lock, grid, placement, size, structure, design, LVS, equivalence, crossings, parasitics, corners, the constraint checks, the RTL match, macros, coverage, bench and routing. Power and DRC passed on their items and failed only on rows that still stood in the pending list when the run started. Slew, clock slew, hold and drop stayed open with the figures of the first run. Gate simulation stayed open because it compiled the RTL before the assertion guard below was committed. Mutants had not finished when this record was written, so the second run has no verdict line here.
 
 Gate simulation again
 ---------------------

@@ -2,7 +2,7 @@
 
 Oarlock-MRE is the downstream multicast replication and policing engine of a cable head-end ASIC, built on ASAP7 for 900 MHz. It accepts one packet descriptor a cycle, shapes the traffic classes against their guaranteed shares, walks each session group's fan-out list one 64-bit word a cycle, polices every copy against its service flow's two buckets and its subscriber's bucket, and sends the surviving copies to the queue manager on four enqueue ports. The design is a top (`mre_top`) holding four hardened policing slices (`mre_slice`) and 34 SRAM macros.
 
-**The design is not signed off.** The slice is routed to GDS with no routing violations, and two whole `signoff run`s have been made on it, before and after a threshold-swap ECO (run r06). Its misses are listed below and in `signoff/pending`. The top has its clock tree and global route with setup and hold met in the flow, and its detailed route was still running when this state was committed, so the top has no GDS and no whole sign-off run yet. No level has a SIGNOFF PASS.
+**The design is not signed off.** The slice is routed to GDS with no routing violations, and a whole `signoff run` has been made on it, then a second on its threshold-swap ECO, whose mutant check had not finished at this commit (run r06). Its misses are listed below and in `signoff/pending`. The top has its clock tree and global route with setup and hold met in the flow, and its detailed route was still running when this state was committed, so the top has no GDS and no whole sign-off run yet. No level has a SIGNOFF PASS.
 
 ![The routed slice: flow and subscriber banks in two columns on the west, the update loop in the centre, the age rings to the east](runs/slice_route.png)
 
@@ -24,7 +24,7 @@ Oarlock-MRE is the downstream multicast replication and policing engine of a cab
 | layers | slice M1-M5, top to M7, M8-M9 grid only | set in the flow and held by `scripts/check_floorplan.tcl` | runs/r03 |
 | coverage | 90% of lines and branches | 100% of lines and branches at the slice, 99.5% and 99.4% at the top | `make test`, 7890ad0 |
 | mutants | 26 of 30, 14 of 20 in control logic | top 26 and 14, slice 28 and 16 | `make test`, 7890ad0 |
-| sign-off | SIGNOFF PASS at both levels | slice: two whole runs, neither a pass; open misses are hold (-3.3 ps), data and clock slew and static drop (0.60%); gate simulation, which failed on the top's RTL assertions before reset, passed after their guard was mended; the other checks passed; top: no whole run | runs/r06 |
+| sign-off | SIGNOFF PASS at both levels | slice: one whole run and a second whose mutants had not finished, neither a pass; open misses are hold (-3.3 ps), data and clock slew and static drop (0.60%); gate simulation, which failed on the top's RTL assertions before reset, passed after their guard was mended; the other checks passed; top: no whole run | runs/r06 |
 
 Open items with their figures are listed in `signoff/pending`.
 
