@@ -83,8 +83,11 @@ $(slice_work)/stamps/cts: FORCE
 $(top_work)/stamps/cts: FORCE
 	$(call digest,$(call settings,top,CLOCK TREE); cat flow/tcl/clock_prepare.tcl flow/tcl/clock.tcl)
 
-%/stamps/route: FORCE
-	$(call digest,$(call section,flow/common.mk,ROUTING))
+$(slice_work)/stamps/route: FORCE
+	$(call digest,$(call settings,slice,ROUTING))
+
+$(top_work)/stamps/route: FORCE
+	$(call digest,$(call settings,top,ROUTING); cat flow/tcl/global_route_top.tcl)
 
 %/stamps/finish: FORCE
 	$(call digest,$(call section,flow/common.mk,FINISH); cat flow/tcl/final_report.tcl)

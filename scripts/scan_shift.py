@@ -406,6 +406,7 @@ class Chain:
         self.parity = 0
         self.buffers = 0
         self.inverters = 0
+        self.lockups = 0
         self.blocks = []
         self.clocks = set()
 
@@ -473,6 +474,14 @@ def trace_chain(level, index, clock, block_chains, clock_memo):
             chain.inverters += 1
             chain.parity ^= 1
             net = pins.get("A", "")
+        elif kind.startswith("DLL") and pin == "Q":
+            # lockup latch: half a cycle on the launching branch's clock, no stage of its own
+            chain.lockups += 1
+            root = clock_root(level, pins.get("CLK", ""), clock_memo)
+            if root != clock:
+                raise NetlistError(f"chain {index}: lockup latch {instance} is clocked from "
+                                   f"{'port ' + root if root else 'logic or nothing'}, not from {clock}")
+            net = pins.get("D", "")
         elif kind.startswith("SDFH") and pin == "QN":
             backward.append(instance)
             chain.own.append(instance)
@@ -494,6 +503,7 @@ def trace_chain(level, index, clock, block_chains, clock_memo):
             chain.parity ^= inner.parity
             chain.buffers += inner.buffers
             chain.inverters += inner.inverters
+            chain.lockups += inner.lockups
             chain.blocks.append(instance)
             for root in inner.clocks:
                 outer = clock_root(level, pins[root], clock_memo) if root in pins else None
@@ -543,11 +553,11 @@ def print_chains(title, chains, module):
     print(title)
     names = (": " + " ".join(plain[:4]) + (" ..." if len(plain) > 4 else "")) if plain else ""
     print(f"  {len(plain)} flip-flops without scan{names}")
-    print(f"  {'chain':>5} {'clock':>9} {'length':>7} {'own':>6} {'blocks':<32} {'buffers':>8} {'inverters':>9} {'scan_out':>9}")
+    print(f"  {'chain':>5} {'clock':>9} {'length':>7} {'own':>6} {'blocks':<32} {'buffers':>8} {'inverters':>9} {'lockups':>8} {'scan_out':>9}")
     for chain in chains:
         blocks = " ".join(chain.blocks) or "-"
         print(f"  {chain.index:>5} {next(iter(chain.clocks)):>9} {chain.length:>7} {len(chain.own):>6} {blocks:<32} "
-              f"{chain.buffers:>8} {chain.inverters:>9} {'inverted' if chain.parity else 'true':>9}")
+              f"{chain.buffers:>8} {chain.inverters:>9} {chain.lockups:>8} {'inverted' if chain.parity else 'true':>9}")
 
 
 # SIMULATION

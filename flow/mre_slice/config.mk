@@ -10,11 +10,6 @@ export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(ma
 export MACRO_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
 # FLOORPLAN
-# The core holds the synthesized scan netlist and its hold buffers, grown
-# by 15% to routing, with the memories, at 56%, and stands 2:1
-# (scripts/slice_outline.tcl). The die adds a 1.08 um ring.
-export SLICE_WIDTH = 86.4
-export SLICE_HEIGHT = 170.64
 export DIE_AREA = 0 0 $(SLICE_WIDTH) $(SLICE_HEIGHT)
 # The rails stop 1.08 um short of the die edge, so that only the M5 straps
 # become supply pins.

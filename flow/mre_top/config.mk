@@ -18,12 +18,14 @@ export ADDITIONAL_GDS = $(SLICE_GDS)
 
 # FLOORPLAN
 # Two slice columns and a centre column of 70 um, with 10 um channels
-# between them, and two slice rows with a 10 um channel. The core stops
-# 1.08 um short of the die edge so that the grid's straps keep clear of
-# the pins.
-export DIE_AREA = 0 0 262.8 351.27
-export CORE_AREA = 1.08 1.08 261.72 350.19
-export CENTRE_COLUMN = 96.4 166.4
+# between them, and two slice rows with a 10 um channel, rounded down to
+# whole rows. The core stops 1.08 um short of the die edge so that the
+# grid's straps keep clear of the pins.
+top_width := $(shell echo '2 * $(SLICE_WIDTH) + 90' | bc)
+top_height := $(shell echo 'rows = (2 * $(SLICE_HEIGHT) + 10) / 0.27; scale = 2; rows * 0.27' | bc)
+export DIE_AREA = 0 0 $(top_width) $(top_height)
+export CORE_AREA = 1.08 1.08 $(shell echo '$(top_width) - 1.08' | bc) $(shell echo '$(top_height) - 1.08' | bc)
+export CENTRE_COLUMN = $(shell echo '$(SLICE_WIDTH) + 10' | bc) $(shell echo '$(SLICE_WIDTH) + 80' | bc)
 export FOOTPRINT_TCL = $(MRE_ROOT)/flow/tcl/pins_top.tcl
 export MACRO_PLACEMENT_TCL = $(MRE_ROOT)/flow/tcl/macros_top.tcl
 export MACRO_ROWS_HALO_X = 1.0
@@ -35,3 +37,11 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.55
 export SCAN_CLOCK_CHAINS = clk {0 1 2 3 4 5 6 7} apb_pclk 8
 export SCAN_BLOCK_ORDER = u_slice1 u_slice2 u_slice3 u_slice0
+# The chains cross clock-gate branches whose latencies spread by up to
+# 375 ps, and 4,963 of 6,317 links crossed one, which took 9,591 hold
+# buffers. They now keep to one branch at a time, with a lockup latch at
+# each change (flow/tcl/scan_stitch.tcl).
+export SCAN_LOCKUP = DLLx1_ASAP7_75t_L
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(MRE_ROOT)/flow/tcl/global_route_top.tcl

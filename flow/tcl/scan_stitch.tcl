@@ -4,6 +4,14 @@
 # by x as the clock has chains, and each strip is chained from north to
 # south. At the top, every chain on clk then runs through the slices in the
 # order given, on the slice's chain of the same number.
+#
+# With SCAN_LOCKUP set, a strip visits the flip-flops of one clock gate
+# after another, and a lockup latch of that cell, clocked with the stage
+# before it, stands wherever the chain passes to another branch of the
+# tree. The branches' skew then needs no hold buffers on the scan links.
+# The links into and out of a slice take no latch, because the slice's
+# timing view times its scan ports in every mode, and the slice clock pin,
+# which the tree drives early, would leave them half a cycle.
 global scan_block
 set scan_block [ord::get_db_block]
 
@@ -117,6 +125,76 @@ proc scan_drive_port {port source name} {
   }
 }
 
+# The clock gate above a flip-flop, or its clock port where no gate is
+proc scan_branch {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [scan_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set gate [$driver getInst]
+    set master [[$gate getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$gate getName]
+    } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+      set net [[$gate findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Members of a strip, one branch after another: branches from north to
+# south by their mean height, each run in the opposite sense to the last.
+proc scan_by_branch {members} {
+  set branches {}
+  foreach inst $members {
+    dict lappend branches [scan_branch $inst] $inst
+  }
+  set order {}
+  dict for {branch insts} $branches {
+    set total 0.0
+    foreach inst $insts {
+      set total [expr {$total + [lindex [scan_center $inst] 1]}]
+    }
+    lappend order [list $branch [expr {$total / [llength $insts]}]]
+  }
+  set result {}
+  set south 1
+  foreach item [lsort -real -decreasing -index 1 $order] {
+    set insts [dict get $branches [lindex $item 0]]
+    if {!$south} {
+      set insts [lreverse $insts]
+    }
+    lappend result {*}$insts
+    set south [expr {!$south}]
+  }
+  return $result
+}
+
+proc scan_lockup {name input clock location} {
+  global scan_block
+  set latch [odb::dbInst_create $scan_block [[ord::get_db] findMaster $::env(SCAN_LOCKUP)] $name]
+  set output [scan_net ${name}_q]
+  [$latch findITerm D] connect $input
+  [$latch findITerm CLK] connect $clock
+  [$latch findITerm Q] connect $output
+  $latch setLocation {*}$location
+  $latch setPlacementStatus PLACED
+  return $output
+}
+
+set lockup [expr {[info exists ::env(SCAN_LOCKUP)] && $::env(SCAN_LOCKUP) ne ""}]
+if {$lockup && [[ord::get_db] findMaster $::env(SCAN_LOCKUP)] eq "NULL"} {
+  utl::error FLW 808 "Lockup latch $::env(SCAN_LOCKUP) not found."
+}
+set lockup_count 0
+
 # SCAN FLIP-FLOPS BY CLOCK
 set flops_by_clock {}
 foreach inst [$scan_block getInsts] {
@@ -146,13 +224,19 @@ dict for {clock chains} $::env(SCAN_CLOCK_CHAINS) {
     set members [lmap item [lrange $flops $first $last] { lindex $item 0 }]
     set members [lsort -integer -decreasing -index 1 [lmap inst $members { list $inst [lindex [scan_center $inst] 1] }]]
     set members [lmap item $members { lindex $item 0 }]
+    if {$lockup} {
+      set members [scan_by_branch $members]
+    }
 
-    # (input pin, output pin) of each stage
-    set stages [lmap inst $members { list [$inst findITerm SI] [$inst findITerm QN] }]
+    # (input pin, output pin, branch, clock net) of each stage
+    set stages [lmap inst $members {
+      list [$inst findITerm SI] [$inst findITerm QN] [scan_branch $inst] [[$inst findITerm CLK] getNet] flop
+    }]
     if {$clock eq "clk"} {
       foreach name $block_order {
         set inst [$scan_block findInst $name]
-        lappend stages [list [$inst findITerm "scan_in\[$chain\]"] [$inst findITerm "scan_out\[$chain\]"]]
+        lappend stages [list [$inst findITerm "scan_in\[$chain\]"] [$inst findITerm "scan_out\[$chain\]"] \
+          $name [[$inst findITerm clk] getNet] block]
       }
     }
 
@@ -164,13 +248,20 @@ dict for {clock chains} $::env(SCAN_CLOCK_CHAINS) {
     set previous $head
 
     set position 0
+    set previous_stage {}
     foreach stage $stages {
-      lassign $stage input output
+      lassign $stage input output branch clock_net kind
       set old [$input getNet]
       if {$old ne "NULL"} {
         $input disconnect
         scan_untie $old
       }
+      if {$lockup && $kind eq "flop" && [lindex $previous_stage 4] eq "flop" && [lindex $previous_stage 2] ne $branch} {
+        set previous [scan_lockup scan_lockup$lockup_count $previous [lindex $previous_stage 3] \
+          [scan_center [[lindex $previous_stage 1] getInst]]]
+        incr lockup_count
+      }
+      set previous_stage $stage
       $input connect $previous
       set previous [$output getNet]
       if {$previous eq "NULL"} {
@@ -187,3 +278,6 @@ dict for {clock chains} $::env(SCAN_CLOCK_CHAINS) {
   }
 }
 close $report
+if {$lockup} {
+  utl::info FLW 809 "$lockup_count lockup latches where the chains pass between clock branches."
+}
