@@ -73,7 +73,7 @@ module mre_slice
   logic [1:0]                   cfg_space_q;
   logic [8:0]                   cfg_addr_q;
   logic [63:0]                  cfg_wdata_q;
-  logic                         reset;
+  logic                         reset, reset_seen = 1'b0;
 
   logic [8:0]                   rotation;
   logic [40:0]                  slot_time;
@@ -730,13 +730,22 @@ module mre_slice
   end
 
   always @(posedge clk) begin
-    if (!reset) begin
+    if (reset_seen && !reset) begin
       slot_beside_copy : assert (!(req_valid_q && cfg_slot_valid));
       access_spacing : assert (!cfg_valid_q || (cfg_spacing == 3'd7));
       flow_read_while_written : assert ((flow_read_enable & flow_write_enable) == 4'd0 || (new_flow[6:0] != flow[10][6:0]));
       sub_read_while_written : assert (!(sub_read_enable && sub_write_enable) || (new_sub != sub[10]));
       flow_rebuilt_forwarded : assert (!(flow_reader(kind[7]) && flow_rebuilt[7] && flow_select[7][0]));
       sub_rebuilt_forwarded : assert (!(sub_reader(kind[7]) && sub_rebuilt[7] && sub_select[7][0]));
+    end
+  end
+
+  // Every register starts unknown in simulation, the reset pipeline too, so
+  // the checks above wait until reset has been seen. The flag drives nothing
+  // else and is removed in synthesis.
+  always @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
     end
   end
 
