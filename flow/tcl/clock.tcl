@@ -1,6 +1,9 @@
 # MEMORY CLOCK PINS
-# Each memory clock pin joins the register tree's leaf net whose driver
-# stands nearest, so that it sees the registers' insertion delay.
+# Each memory clock pin joins the leaf net nearest to it among the leaves
+# of its own clock net, so that it sees the registers' insertion delay.
+# Leaves behind a clock gate of another branch are never taken: the top's
+# list banks once landed on the delay line's gated leaves, which gate
+# simulation showed as lost writes.
 set block [ord::get_db_block]
 set leaf_nets {}
 foreach inst [$block getInsts] {
@@ -14,17 +17,34 @@ foreach inst [$block getInsts] {
   dict set leaf_nets [[$iterm getNet] getName] 1
 }
 
+# The net above a leaf's buffers: a clock port's net or a clock gate's output
+proc clock_source_net {net} {
+  while {![llength [$net getBTerms]]} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return [$net getName]
+}
+
 set leaf_drivers {}
 foreach name [dict keys $leaf_nets] {
   set net [$block findNet $name]
   foreach iterm [$net getITerms] {
     set master [[[$iterm getInst] getMaster] getName]
     if {[$iterm isOutputSignal] && [string match BUF* $master]} {
-      lappend leaf_drivers [list [$iterm getInst] {*}[[$iterm getInst] getLocation]]
+      dict lappend leaf_drivers [clock_source_net $net] [list [$iterm getInst] {*}[[$iterm getInst] getLocation]]
     }
   }
 }
-if {![llength $leaf_drivers]} {
+if {![dict size $leaf_drivers]} {
   utl::error FLW 811 "No register tree found"
 }
 
@@ -45,9 +65,12 @@ proc nearest_driver {drivers iterm} {
 }
 
 foreach entry $::memory_clock_pins {
-  lassign $entry inst_name pin_name
+  lassign $entry inst_name pin_name source
+  if {![dict exists $leaf_drivers $source]} {
+    utl::error FLW 812 "No register leaf of $source for $inst_name/$pin_name"
+  }
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
-  set driver [nearest_driver $leaf_drivers $iterm]
+  set driver [nearest_driver [dict get $leaf_drivers $source] $iterm]
   set net [[$driver getFirstOutput] getNet]
   $iterm connect $net
   puts "clock: $inst_name/$pin_name on [$net getName]"
