@@ -740,11 +740,20 @@ module mre_slice
     end
   end
 
-  // Every register starts unknown in simulation, the reset pipeline too, so
-  // the checks above wait until reset has been seen. The flag drives nothing
-  // else and is removed in synthesis.
+  // Every register starts unknown in simulation, the reset pipeline too,
+  // which at the top can show up to four cycles of reset ahead of the real
+  // one. The checks above start only after four cycles of reset in a row.
+  // The flag and its count drive nothing else and are removed in synthesis.
+  logic [1:0] reset_count = 2'd0;
+
   always @(posedge clk) begin
-    if (reset) begin
+    if (!reset) begin
+      reset_count <= 2'd0;
+    end
+    else if (reset_count != 2'd3) begin
+      reset_count <= reset_count + 2'd1;
+    end
+    else begin
       reset_seen <= 1'b1;
     end
   end
