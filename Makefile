@@ -21,6 +21,14 @@ slice-picture top-picture: %-picture:
 	$${PYTHON_EXE:-/opt/eda/bin/python3} scripts/layout_picture.py $(BUILD)/pictures/$*_$(PICTURE_STAGE).boxes \
 	  $(BUILD)/pictures/$*_$(PICTURE_STAGE).png $(PICTURE_WIDTH)
 
+# BUMP PLAN
+# The top's supply sources for sign-off's drop analysis, from the M9 straps
+# of its routed database, pasted into signoff/mre_top.toml.
+.PHONY: bump-sources
+bump-sources:
+	BUMP_ODB=$(top_results)/6_final.odb BUMP_OUT=$(BUILD)/bump_sources.toml openroad -exit -no_init scripts/bump_sources.tcl
+	@echo "wrote $(BUILD)/bump_sources.toml"
+
 # OWN CHECKS
 # Scan shift and reset simulations of the final netlists, flat timing,
 # the clock report and the floorplan figures, as `make signoff` runs them.
