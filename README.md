@@ -65,7 +65,7 @@ The RTL is frozen at commit 8ed4a5a, the last commit that changed `rtl/`. The cl
 
 ## Tools
 
-The project needs the machine's `signoff` command (the project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, Yosys, OpenROAD, Verilator, Icarus Verilog, KLayout's Python module in `$PYTHON_EXE`, and Debian's `python3-pytest`. `.ci/run` installs the Debian package.
+The project needs the machine's `signoff` command (the project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, Yosys, OpenROAD, Verilator, Icarus Verilog, KLayout's Python module in `$PYTHON_EXE`, and Debian's `python3-pytest` and `bc`. `.ci/run` installs the Debian packages.
 
 ## Test command
 
