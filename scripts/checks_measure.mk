@@ -10,7 +10,7 @@ BENCH_LOG ?= build/signoff/mre_top/bench/run.test=workload.log
 
 measure_results = build/flow_$(1)/results/asap7/mre_$(1)/base
 measure_flow_home = $(or $(FLOW_HOME),/opt/orfs/flow)
-centre_column = $(shell sed -n 's/^export CENTRE_COLUMN *= *//p' flow/mre_top/config.mk)
+centre_column = $(shell $(MAKE) -s --no-print-directory -f scripts/config_value.mk CONFIG=flow/mre_top/config.mk MRE_ROOT=$(CURDIR) NAME=CENTRE_COLUMN)
 
 .PHONY: flat-timing clock-report floorplan-figures
 flat-timing clock-report:
