@@ -2,7 +2,7 @@
 
 Oarlock-MRE is the downstream multicast replication and policing engine of a cable head-end ASIC, built on ASAP7 for 900 MHz. It accepts one packet descriptor a cycle, shapes the traffic classes against their guaranteed shares, walks each session group's fan-out list one 64-bit word a cycle, polices every copy against its service flow's two buckets and its subscriber's bucket, and sends the surviving copies to the queue manager on four enqueue ports. The design is a top (`mre_top`) holding four hardened policing slices (`mre_slice`) and 34 SRAM macros.
 
-**The design is not signed off.** The slice is routed to GDS with no routing violations, and a whole `signoff run` has been made on it, then a second on its threshold-swap ECO, whose mutant check had not finished at this commit (run r06). Its misses are listed below and in `signoff/pending`. The top has its clock tree and global route with setup and hold met in the flow, and its detailed route was still running when this state was committed, so the top has no GDS and no whole sign-off run yet. No level has a SIGNOFF PASS.
+**The design is not signed off.** Both levels are routed to GDS with no routing violations. The slice has had a whole `signoff run` and a second on its threshold-swap ECO (run r06). The top was routed against the routed slice's views and has had a `signoff run` of every check but `drc`, whose separate run on the top's GDS had not finished at this commit (run r08). The misses of both levels are listed below and in `signoff/pending`. No level has a SIGNOFF PASS.
 
 ![The routed slice: flow and subscriber banks in two columns on the west, the update loop in the centre, the age rings to the east](runs/slice_route.png)
 
@@ -13,37 +13,39 @@ Oarlock-MRE is the downstream multicast replication and policing engine of a cab
 | copies per cycle | 4 | 4.000 | bench `test=workload`, sign-off bench at both levels, 7890ad0 |
 | descriptors per cycle | 1 | 1.000 | bench `test=workload`, 7890ad0 |
 | latency, accept to first enqueue valid | at most 13 cycles | 12 | bench `test=workload`, 7890ad0 |
-| main clock, setup at SS with 5% OCV | 1.111 ns | slice -7.1 ps routed, +15.4 ps after its threshold-swap ECO, in sign-off's parasitics; top: +0.7 ps at global route with the slice's tree views | runs/r06, runs/r05 |
-| hold at FF | 0 ps or better | slice -3.3 ps at 3 scan links; top: met in the flow at global route | runs/r06, runs/r05 |
-| placed cells | about 111,000 | 161,392 in the four routed slices (40,348 each, with 1,969 hold buffers and 2,652 taps) and 48,684 at the top at global route (with 9,875 hold buffers), 210,076 in all, against 169,918 synthesized | runs/r04, runs/r01 |
+| main clock, setup at SS with 5% OCV | 1.111 ns | slice -7.1 ps routed, +15.4 ps after its threshold-swap ECO, in sign-off's parasitics; top: met in sign-off, timed with the slices' views; flat across both levels -7.1 ps inside each slice (the slice before its ECO) | runs/r06, runs/r08 |
+| hold at FF | 0 ps or better | slice -3.3 ps at 3 scan links; top -15.3 ps at 244 endpoints, on paths from the slices' outputs into the top's registers | runs/r06, runs/r08 |
+| placed cells | about 111,000 | 161,392 in the four routed slices (40,348 each, with 1,969 hold buffers and 2,652 taps) and 41,418 at the top at global route (with 2,680 hold buffers and 266 lockup latches), 202,810 in all, against 169,918 synthesized | runs/r04, runs/r08, runs/r01 |
 | macros | 34, released shapes only | 34; `scripts/check_macros.tcl` passes on both netlists | runs/r03, runs/r04 |
 | slice utilization | 56% | 52.6% routed on 86.4 x 170.64 um; 55.2% at global route on the 83.808 x 166.32 um outline derived at 56% | runs/r04, runs/r07 |
 | channels | at most 10 um | 9.98 um | runs/r03 |
 | SLVT share | at most 35% | slice 14.4%, top 10.2% of cells at the clock tree | `make floorplan-figures FIGURES_STAGE=4_cts`, 7207e95 |
-| static IR drop | 0.5% slice, 2.5% top | slice 0.60% (VDD), 0.59% (VSS); top: not run | runs/r06 |
+| static IR drop | 0.5% slice, 2.5% top | slice 0.60% (VDD), 0.59% (VSS); top: TOP_IR | runs/r06, runs/r08 |
 | layers | slice M1-M5, top to M7, M8-M9 grid only | set in the flow and held by `scripts/check_floorplan.tcl` | runs/r03 |
 | coverage | 90% of lines and branches | 100% of lines and branches at the slice, 99.5% and 99.4% at the top | `make test`, 7890ad0 |
 | mutants | 26 of 30, 14 of 20 in control logic | top 26 and 14, slice 28 and 16 | `make test`, 7890ad0 |
-| sign-off | SIGNOFF PASS at both levels | slice: one whole run and a second whose mutants had not finished, neither a pass; open misses are hold (-3.3 ps), data and clock slew and static drop (0.60%); gate simulation, which failed on the top's RTL assertions before reset, passed after their guard was mended; the other checks passed; top: no whole run | runs/r06 |
+| sign-off | SIGNOFF PASS at both levels | slice: one whole run and a second on its ECO, neither a pass; open misses are hold (-3.3 ps), data and clock slew and static drop (0.60%); top: every check but drc, which ran on its own and had not finished; open misses are hold (-15.3 ps), clock slew and one port register's skew, and the slices' rewired scan_in pins in equiv and rtl; the other checks that ended passed | runs/r06, runs/r08 |
 
 Open items with their figures are listed in `signoff/pending`.
 
 ## RTL freeze
 
-The RTL is frozen at commit 8ed4a5a, the last commit that changed `rtl/`. The clock trees, the slice's routing and sign-off and the top's global route called for no change to the synthesized logic: the bucket loop, the slice's worst path, met setup after its ECO, and the top's shaper loop met it after repair. The slice's gate simulation found one fault that synthesis does not see, the top's assertions judging state before reset has acted. Their guard, which now also needs the domain's reset pin released, is the first change after freeze (commit fadacbb); synthesis reads no assertion, so the netlists are unchanged. After freeze, an RTL change needs a reason from a report, a review or a failing test, named in its commit. The slice outline derived from the routed cell area at 56% is 83.808 x 166.32 um (13,939 um2), and the top's die on it 257.616 x 342.64 um (88,269 um2) (runs/r07). The full pass here still stands on the 86.4 x 170.64 um slice and the 262.8 x 351.27 um top.
+The RTL is frozen at commit 8ed4a5a, the last commit that changed `rtl/`. The clock trees, the slice's routing and sign-off and the top's global route called for no change to the synthesized logic: the bucket loop, the slice's worst path, met setup after its ECO, and the top's shaper loop met it after repair. The slice's gate simulation found one fault that synthesis does not see, the top's assertions judging state before reset has acted. Their guard, which now also needs the domain's reset pin released, is the first change after freeze (commit fadacbb); synthesis reads no assertion, so the netlists are unchanged. The top's gate simulation, where the slices run as their RTL, then failed on the slice's assertions in the same way, so these wait for four cycles of reset in a row (commits 454999e and 0edaaa9). After freeze, an RTL change needs a reason from a report, a review or a failing test, named in its commit. The slice outline derived from the routed cell area at 56% is 83.808 x 166.32 um (13,939 um2, runs/r07), and the top's die on it, rounded down to whole rows, 257.616 x 342.63 um (88,267 um2, from the top's global route on that outline, runs/r09). The flow takes the outline from `SLICE_WIDTH` and `SLICE_HEIGHT` and draws the top from it. The full pass here still stands on the 86.4 x 170.64 um slice and the 262.8 x 351.27 um top, the defaults in `flow/common.mk`.
 
 ## Known weaknesses
 
-- The top's detailed route is slow: its first pass had not ended after 78 minutes on four threads, and took about 40 on ten, against 40 on four for the slice, although global routing used only 11% of the top's tracks. Its violations sit on M2 and M3, where the top's 48,684 cells crowd the 70 um centre column (runs/r05). A wider column or fewer hold buffers would ease it; neither was tried.
-- The top was built against the slice's timing views from its clock tree database, not from the routed slice. A top balanced to such views missed hold on the routed views elsewhere, so the top needs flat and sign-off timing on the routed views before its hold can be trusted.
-- Flat timing on the clock-tree databases missed hold by 9 ps on a path out of a slice (`u_slice0/cfg_rdata[53]` to `u_config_bus/holding[21]`), which the top alone, timed against the slice's views, does not see.
-- The top's clock tree spreads its register arrivals from 273 to 648 ps, and hold repair after it inserted 9,591 buffers, mostly on scan links between registers on different gated branches.
+- The top misses hold in sign-off by 15.3 ps at FF on 244 endpoints, on paths from the slices' outputs into the top's registers (`u_slice0/cfg_rdata[37]` to `u_config_bus/holding[5]`). The flow repaired them at global route with its 8 ps margin; the routed clock reaches those registers later than the flow estimated. A hold ECO on the routed top has not been made (runs/r08).
+- The top's clock slew at TT reaches 134 ps against 60 on 23 register clock pins, worst in the delay line, where one leaf (`clknet_leaf_88_clk_regs`) also carries three list banks' clock pins, since `flow/tcl/clock.tcl` hangs each memory on its nearest leaf. The cause was not traced further (runs/r08).
+- Sign-off's equivalence and RTL checks count the slices' `scan_in` pins, which the scan chains rewire, as 32 differing macro inputs, since `[[inserted]]` takes only the top's own ports; the RTL check also leaves 244 registers undecided, with those pins as the only differences it lists. Both stand as `tool:` rows in `signoff/pending`. The scan shift simulation of the final netlists shows those pins on the chains.
+- Flat timing across both levels on the final netlists reads setup -7.1 ps inside each slice, since it reads the slice before its threshold-swap ECO, and hold -11.6 ps at FF on the slice-to-top paths; its port paths, which it times without the port budgets, read down to -70.6 ps (runs/r08).
+- The top's register latencies spread from 297 to 682 ps. The lockup latches take that skew off the scan links, but functional paths between gated branches still carry it.
 - The top's bench catches mutants at the bar and no more (26 of 30 and 14 of 20). The slice's survivors (2 of 30, 4 of 20) sit in the age ring's epoch read, the time step at T[13], the age of the last write, and read enables whose extra reads no output shows. Each is listed in the mutants report of `make test`.
-- The top's assertions (`rtl/top/mre_shaper.sv:239`, `rtl/top/mre_config_bus.sv:252`) fire in the first cycle when registers start at random or at all ones, because their guard is a synchronized reset register that starts unknown too. Sign-off's gate simulation of the slice, whose bench runs the top's RTL around the slice's netlist, failed on it in every run (runs/r06). Commit fadacbb guards them on the reset pins too. The slice's own assertions (`rtl/slice/mre_slice.sv:733`) have the same guard as before, which the top's gate simulation will meet; changing them would change the slice's RTL under its finished layout.
+- The slice's assertions now wait for four cycles of reset in a row, and the slice maps to a different, equivalent netlist from this RTL than the one that is routed. The routed slice keeps its older netlist, which sign-off's rtl check compares with the current RTL.
 - The age rings shift all of their 4,108 flip-flops in every cycle, which costs clock power in every slice (the routed slice reads 60.9 mW in sign-off's power check, runs/r06).
 - The slice's static drop is 0.60% against its 0.5% share, with the grid fed from its 48 M5 pin shapes (runs/r06).
-- The design is larger than the plan's 111,000 cells at the lowest allowed `NUM_CLASSES`: 53% more synthesized (runs/r01), and 89% more once placed with taps, clock buffers and hold buffers. The die is 262.8 x 351.3 um against the plan's 226 x 290 um.
-- `make signoff` has not been run end to end from a clean checkout; its steps were run one by one here, and the top's never reached its end.
+- The design is larger than the plan's 111,000 cells at the lowest allowed `NUM_CLASSES`: 53% more synthesized (runs/r01), and 83% more once placed with taps, clock buffers and hold buffers. The die is 262.8 x 351.3 um against the plan's 226 x 290 um.
+- `make signoff` has not been run end to end from a clean checkout; its steps were run one by one here. The slice's detailed route alone takes about three hours on four threads, and the top's about two and a half on ten.
+- The frozen slice outline (83.808 x 166.32 um) has been taken only to global route, at both levels (runs/r07, runs/r09).
 - The scan shift and reset simulations use cell models without delay, and the reset simulation drives no traffic and reads X from the top's memories.
 
 ## Layout
