@@ -51,13 +51,14 @@ Its pytest cases (``tests/model/test_crosscheck.py``) feed it a wrong color, a l
 Scan shift simulation (``make scan-shift-slice``, ``make scan-shift-top``)
 --------------------------------------------------------------------------
 
-``scripts/scan_shift.py`` traces every chain in the netlist (length, inversion parity, clock root, each scan flip-flop and each slice chain used once), then shifts a pattern through all chains in Icarus with the kit's cell models and checks every bit at ``scan_out``. It passed on netlists written from the slice's placed, clock-tree and globally routed databases (8 chains of 908 or 909) and on the top's placed and clock-tree databases with the slice netlists (chains 0 to 7 of 4,412 to 4,416, chain 8 of 84). Bad netlists made by editing copies of the slice's and the top's placed netlists:
+``scripts/scan_shift.py`` traces every chain in the netlist (length, inversion parity, clock root, each scan flip-flop and each slice chain used once), then shifts a pattern through all chains in Icarus with the kit's cell models and checks every bit at ``scan_out``. It passed on netlists written from the slice's placed, clock-tree and globally routed databases (8 chains of 908 or 909) and on the top's placed and clock-tree databases with the slice netlists (chains 0 to 7 of 4,412 to 4,416, chain 8 of 84). The trace passes through a lockup latch, whose clock must come from the chain's clock, without counting a stage; the top's final netlist with 266 latches passed (run r08). Bad netlists made by editing copies of the slice's and the top's placed netlists:
 
 - a scan input tied to 0: ``chain 7: the path reaches the constant 1'b0``
 - a flip-flop bypassed by moving its scan input to its predecessor's net: ``1 scan flip-flops are on no chain``
 - a scan enable tied to 0, which traces cleanly: the simulation got 258 of 258 bits wrong on chain 7
 - two of ``u_slice1``'s scan inputs swapped: ``chain 6: the path reaches input port scan_in[7]``
 - a chain length off by one either way given to the testbench, a missing netlist, a 5 s time-out and Icarus 12: each failed
+- a lockup latch of the routed top (``scan_lockup5``) clocked from ``apb_pclk`` instead of its branch of ``clk``: ``chain 0: lockup latch scan_lockup5 is clocked from port apb_pclk, not from clk``, exit status 1
 
 The models have no delay, so the simulation shows connection and shifting, not shift timing. The top's run takes about 15 minutes.
 
