@@ -53,7 +53,7 @@ Runs named ``test=...`` are runs of the top-level testbench, listed in ``designs
      - An egress credit loop needed about 1.51 ns against 1.03 ns.
      - serious
      - Shaping moved to the walker; the grant uses the previous cycle's credits and active bits, so the compare tree is outside the credit loop.
-     - top placement at SS (``runs/r03``) and global route after the clock tree, where the shaper loop met setup after repair (``runs/r05``); the top's sign-off timing has not been run
+     - top placement at SS (``runs/r03``), global route after the clock tree (``runs/r05``), and sign-off's timing of the routed top, where setup passes at every corner, +22.3 ps at SS (``runs/r08``)
    * - R9
      - Three carry chains in series in the update stage needed about 1.40 ns.
      - serious
@@ -63,7 +63,7 @@ Runs named ``test=...`` are runs of the top-level testbench, listed in ``designs
      - About 135 mW on the die gave about 4% static drop at the top with one source point a bump.
      - serious
      - 0.5% of the drop in the slice and 2.5% at the top; a bump every 50 um on a 16 um pad, fed at the M9 points under each pad.
-     - sign-off's drop check: the slice reads 0.60% against its 0.5% share and is listed as a miss (``runs/r06``); the top's has not been run
+     - sign-off's drop check: the slice reads 0.60% against its 0.5% share (``runs/r06``), and the top, fed at the bump plan's points, 6.85% on VDD and 9.73% on VSS against 2.5% (``runs/r08``); both are listed as misses
    * - R11
      - A wide rate times a 16-bit elapsed time in one stage needed about 1.33 ns.
      - moderate
@@ -73,7 +73,7 @@ Runs named ``test=...`` are runs of the top-level testbench, listed in ``designs
      - A 64 x 129 um slice leaves too little room once scan flops, hold buffers and growth to routing are counted.
      - moderate
      - Size the outline from the scan netlist plus hold buffers, times about 1.15, and fix it at RTL freeze.
-     - the outline derived from the 4-class scan netlist and the utilization check at placement (``runs/r02``), then the outline at 56% of the routed cell area, taken to global route (``runs/r07``)
+     - the outline derived from the 4-class scan netlist and the utilization check at placement (``runs/r02``), then the outline at 56% of the routed cell area, taken to global route at the slice (``runs/r07``) and at the top (``runs/r09``)
    * - S1
      - The plan's age advanced every quarter of the profile's wrap, but the profile is known only after the state and profile reads, so 512 flip-flop ages cannot follow it. With a common tick, a 64 kb/s flow gets a free 1 MB after 1.2 ms; with a slow tick a 10 Gb/s flow's stamp wraps and its packets are dropped.
      - serious

@@ -58,7 +58,7 @@ Sign-off
 
 Sign-off ran every check on the routed top but ``drc`` (``signoff run signoff/mre_top.toml --only`` all but drc, six jobs), since the deck's run on the merged top GDS takes hours; that run was started on its own and had not finished when this record was written. Beside it ran the project's own checks on the final netlists. Of the checks that ended before this record:
 
-- Pass: lock, design, bench, coverage, size, structure (with the lockup latches, the enqueue word's constant bits and the ignored address and descriptor bits listed), crossings (with the APB handshake's entries), placement, macros, grid, routing (no marker), antenna (no rules in the kit), LVS, corners, parasitics, electrical, power, and the constraint checks (sdc, constrained, exceptions). Some of these printed FAIL only because the pending list still named them.
+- Pass: lock, design, bench, coverage, gate simulation (24 runs, on the synthesized and the final netlist), size, structure (with the lockup latches, the enqueue word's constant bits and the ignored address and descriptor bits listed), crossings (with the APB handshake's entries), placement, macros, grid, routing (no marker), antenna (no rules in the kit), LVS, corners, parasitics, electrical, power, and the constraint checks (sdc, constrained, exceptions). Some of these printed FAIL only because the pending list still named them.
 - Setup passes at every corner in both modes, +22.3 ps at SS.
 - Hold misses at every corner, on paths from the slices' outputs into the top's registers::
 
@@ -67,7 +67,13 @@ Sign-off ran every check on the routed top but ``drc`` (``signoff run signoff/mr
 
   The launch is the slice's clock pin at 159 ps plus its view's 185 ps, and the capture register's clock arrives at 394 ps through a long wire to its leaf (80 ps in the last buffer). The flow's repair at global route met these with its 8 ps margin; the routed clock wires made the capture later. A hold ECO on the routed top is the fix and was not made.
 - Clocks: the clock slew at TT reaches 134.1 ps against 60 on 23 register clock pins, worst at ``u_delay_line/stage_valid[5]``. The delay line's leaf ``clknet_leaf_88_clk_regs`` also carries the clock pins of three list banks, which the memory step hung on their nearest leaf; the cause was not traced further. One port register's skew is 61.4 ps against 55.6.
-- Equivalence proves every point but the slices' ``scan_in`` pins (32 of 1,186 macro inputs), which the chains rewire and which ``[[inserted]]`` cannot name.
+- Static drop, fed at the bump plan's M9 points (``make bump-sources``), misses its 2.5% share by far::
+
+    fail drop/VDD: 6.8487 % (at most 2.5), 47.9 mV at u_slice3 (220.728, 265.944)
+    fail drop/VSS: 9.7336 % (at most 2.5), 68.1 mV at u_slice2 (220.92, 85.32)
+
+  The worst nodes are the slices' own terminals: the solver draws each slice's 60.9 mW at one node, where the slice's own run spreads it over its 48 M5 straps. The top's cells still see up to 54 mV on VSS in the east channel between the slices. How much of the figure the one-node model of a slice makes, and what the top's grid needs, were not worked out.
+- Equivalence proves every point but the slices' ``scan_in`` pins (32 of 1,186 macro inputs), which the chains rewire and which ``[[inserted]]`` cannot name. The RTL check shows the same pins, and leaves 244 of 6,583 registers' next states undecided 'with differences elsewhere', those pins being the only differences it lists.
 
 Own checks on the final netlists: the scan shift simulation passes through all nine chains (266 lockup latches, 4,416 stages on each clk chain), the four-state reset simulation passes, and flat timing fails::
 

@@ -20,7 +20,7 @@ Oarlock-MRE is the downstream multicast replication and policing engine of a cab
 | slice utilization | 56% | 52.6% routed on 86.4 x 170.64 um; 55.2% at global route on the 83.808 x 166.32 um outline derived at 56% | runs/r04, runs/r07 |
 | channels | at most 10 um | 9.98 um | runs/r03 |
 | SLVT share | at most 35% | slice 14.4%, top 10.2% of cells at the clock tree | `make floorplan-figures FIGURES_STAGE=4_cts`, 7207e95 |
-| static IR drop | 0.5% slice, 2.5% top | slice 0.60% (VDD), 0.59% (VSS); top: TOP_IR | runs/r06, runs/r08 |
+| static IR drop | 0.5% slice, 2.5% top | slice 0.60% (VDD), 0.59% (VSS); top 6.85% (VDD), 9.73% (VSS) at the bump plan's points, worst at the slices' terminals, where the solver draws each slice's power at one node | runs/r06, runs/r08 |
 | layers | slice M1-M5, top to M7, M8-M9 grid only | set in the flow and held by `scripts/check_floorplan.tcl` | runs/r03 |
 | coverage | 90% of lines and branches | 100% of lines and branches at the slice, 99.5% and 99.4% at the top | `make test`, 7890ad0 |
 | mutants | 26 of 30, 14 of 20 in control logic | top 26 and 14, slice 28 and 16 | `make test`, 7890ad0 |
