@@ -179,6 +179,8 @@ $(slice_eco)/6_final.gds: $(slice_results)/6_final.gds $(slice_work)/stamps/eco
 .PHONY: slice-eco
 slice-eco: $(slice_eco)/6_final.gds
 
+include $(MRE_ROOT)/flow/eco_route.mk
+
 # SLICE VIEWS
 # Each corner is written in a tool run of its own, because with both loaded
 # the fast view takes the slow corner's clock-to-output.

@@ -1,0 +1,379 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_SOURCE)
+set ::clock_tree_built 1
+read_sdc $::env(MRE_SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# PARASITICS
+# Sign-off's extraction of the source database, one file a corner. The
+# files are written by the sign-off run and not by make, so a set older
+# than the database belongs to an earlier routing and is refused.
+set corner_spefs {slow SS fast FF typical TT}
+foreach {corner name} $corner_spefs {
+  set spef $::env(ECO_SPEF_DIR)/$name.spef
+  if {![file exists $spef] || [file mtime $spef] < [file mtime $::env(ECO_SOURCE)]} {
+    utl::error FLW 910 "$spef is missing or older than $::env(ECO_SOURCE)"
+  }
+  read_spef -corner $corner $spef
+}
+
+proc register_clock_slew {net scene} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || ![[[$iterm getInst] getMaster] isSequential]} {
+      continue
+    }
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    foreach vertex [$pin vertices] {
+      foreach edge {rise fall} {
+        set slew [$vertex slew_scenes_string $edge $scene max 0 2]
+        if {$slew > $worst} {
+          set worst $slew
+        }
+      }
+    }
+  }
+  return $worst
+}
+
+proc clock_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+proc slack_ps {corner min_max} {
+  return [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] $min_max]}]
+}
+
+# Hold in both modes comes from the flow's constraints with scan_en held
+# by case analysis, since the shift mode differs only in period and
+# scan_en. Setup is read in the functional mode alone.
+proc report_eco {stage} {
+  foreach {mode value} {func 0 shift 1} {
+    set_case_analysis $value [get_ports scan_en]
+    set line "eco_route: $stage, $mode:"
+    if {$mode eq "func"} {
+      append line [format " setup SS %.1f," [slack_ps slow max]]
+    }
+    append line [format " hold FF %.1f, hold SS %.1f ps" [slack_ps fast min] [slack_ps slow min]]
+    puts $line
+    unset_case_analysis [get_ports scan_en]
+  }
+  set worst 0.0
+  foreach net [clock_nets] {
+    set slew [register_clock_slew $net typical]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_net [$net getName]
+    }
+  }
+  puts [format "eco_route: %s, register clock slew TT %.1f ps (%s)" $stage $worst $worst_net]
+  puts [format "eco_route: %s, %d pins over their slew limit, worst slack %.1f ps" $stage \
+    [sta::max_slew_violation_count] [sta::max_slew_check_slack]]
+}
+
+set block [ord::get_db_block]
+
+# The resizer's insert_buffer stops in the naming of the new cell on this
+# database, so buffers are made here.
+proc insert_buffer_before {input master name loads location} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType [$input getSigType]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc instance_state {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+report_eco before
+
+# INCREMENTAL ROUTING
+remove_fillers
+set instances_before [dict create]
+foreach inst [$block getInsts] {
+  dict set instances_before [$inst getName] [instance_state $inst]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [net_pins $net]
+}
+# The global router holds no routes for the nets loaded from the database,
+# so the resizer estimates the nets that it changes from their placement,
+# and every other net keeps its extracted parasitics.
+global_route -start_incremental
+est::set_parasitics_src placement
+
+# CLOCK LEAVES
+# A leaf whose register pins are slow at the typical corner is split. Its
+# registers move to a second buffer of the same cell, driven from the same
+# net and placed among them, and the buffer in place keeps the macro clock
+# pins and the long wire to them. Both halves see about the latency they had.
+foreach net [clock_nets] {
+  set slew [register_clock_slew $net typical]
+  if {$slew <= $::env(ECO_CLOCK_SLEW)} {
+    continue
+  }
+  set output [$net getFirstOutput]
+  if {$output eq "NULL" || ![string match BUF* [[[$output getInst] getMaster] getName]]} {
+    utl::error FLW 915 "Clock net [$net getName] ([format %.1f $slew] ps) is not driven by a buffer"
+  }
+  set driver [$output getInst]
+  set input [[$driver findITerm A] getNet]
+  set moved {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![[$iterm getInst] isBlock]} {
+      lappend moved $iterm
+    }
+  }
+  if {[llength $moved] == [llength [$net getITerms]] - 1} {
+    utl::error FLW 911 "Clock leaf [$net getName] ([format %.1f $slew] ps) has no macro pin to leave on its buffer"
+  }
+  set x 0
+  set y 0
+  foreach iterm $moved {
+    set location [[$iterm getInst] getLocation]
+    incr x [lindex $location 0]
+    incr y [lindex $location 1]
+  }
+  set location [list [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]]
+  set split [insert_buffer_before $input [[$driver getMaster] getName] split_[$driver getName] $moved $location]
+  puts "eco_route: [$net getName] at [format %.1f $slew] ps, [llength $moved] sinks moved to [$split getName]"
+}
+
+# SLEW
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+
+# The resizer buffers a net by the length of its Steiner tree, so a net
+# whose route made a long detour can keep its violation. Each such net gets
+# a buffer at its driver.
+set report $::env(REPORTS_DIR)/eco_route_slew.rpt
+report_check_types -max_slew -scenes slow -violators -no_line_splits > $report
+set slow_nets {}
+set stream [open $report]
+foreach line [split [read $stream] \n] {
+  if {[regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)$} $line -> name]} {
+    set net [get_nets -of_objects [get_pins $name]]
+    if {$net ni $slow_nets} {
+      lappend slow_nets $net
+    }
+  } elseif {$line ne "" && ![regexp {^(max slew|Pin\s+Limit\s+Slew\s+Slack|-+)$} $line]} {
+    utl::error FLW 916 "Unexpected line in $report: $line"
+  }
+}
+close $stream
+set count 0
+foreach net $slow_nets {
+  set net [sta::sta_to_db_net $net]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    utl::error FLW 918 "Net [$net getName] over the slew limit is not driven by a cell"
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver} {
+      lappend loads $iterm
+    }
+  }
+  insert_buffer_before $net $::env(ECO_SLEW_BUFFER) slew_buffer_[incr count] $loads [[$driver getInst] getLocation]
+}
+puts "eco_route: [llength $slow_nets] nets buffered at their drivers after repair_design"
+
+# HOLD
+# The hold buffers stay clear of the setup floor. Threshold swaps are left
+# out, because the resizer's swap stops in the global router's callback on
+# a routed database.
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_FLOOR) -skip_vt_swap
+
+# Endpoints that the hold repair leaves under the margin at the fast corner
+# get a hold buffer of their own in front of the pin.
+set count 0
+for {set round 1} {$round <= 3} {incr round} {
+  set short [find_timing_paths -path_delay min -scenes fast -group_path_count 100 -endpoint_path_count 1 \
+    -slack_max $::env(ECO_HOLD_MARGIN)]
+  if {[llength $short] == 0} {
+    break
+  }
+  foreach path $short {
+    set pin [get_property $path endpoint]
+    if {[get_cells -quiet -of_objects $pin] eq ""} {
+      utl::error FLW 917 "Hold endpoint [get_full_name $pin] is a port"
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    insert_buffer_before [$iterm getNet] $::env(HOLD_BUF_CELL) hold_buffer_[incr count] [list $iterm] [$inst getLocation]
+  }
+  puts "eco_route: round $round, [llength $short] hold endpoints buffered"
+}
+
+# PLACEMENT
+# Every cell that kept its master and place is locked, so that the
+# legalizer moves only new and resized cells.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $instances_before $name]
+      && [dict get $instances_before $name] eq [instance_state $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets whose pins changed or moved lose their wires, so that only they are
+# routed again.
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![dict exists $instances_before [$inst getName]] || [dict get $instances_before [$inst getName]] ne [instance_state $inst]} {
+      set changed 1
+    }
+  }
+  if {$changed} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+  }
+}
+
+# The nets of every cell near a new or moved one are routed again too. The
+# router stops (DRT-1231) when it rips up a net routed before the ECO whose
+# pin lacks an access point next to a new cell.
+set microns [$block getDbUnitsPerMicron]
+set halo [expr {round($::env(ECO_ROUTE_HALO) * $microns)}]
+set bin_size [expr {5 * $microns}]
+set bins [dict create]
+foreach inst [$block getInsts] {
+  dict lappend bins [expr {[[$inst getBBox] yMin] / $bin_size}] $inst
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $instances_before $name] && [dict get $instances_before $name] eq [instance_state $inst]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $halo}]
+  set y0 [expr {[$box yMin] - $halo}]
+  set x1 [expr {[$box xMax] + $halo}]
+  set y1 [expr {[$box yMax] + $halo}]
+  for {set bin [expr {$y0 / $bin_size - 1}]} {$bin <= $y1 / $bin_size} {incr bin} {
+    if {![dict exists $bins $bin]} {
+      continue
+    }
+    foreach other [dict get $bins $bin] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} {
+        continue
+      }
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr neighbours
+        }
+      }
+    }
+  }
+}
+puts "eco_route: $rerouted nets to route again, and $neighbours nets of nearby cells"
+global_route -end_incremental
+
+# DETAILED ROUTE
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+  -droute_end_iter 64 -verbose 1]
+# A pin without an access point is read from the log, since the error
+# carries only its number. Its net loses its wires and the route starts
+# again, twice at most.
+for {set attempt 1} {[catch {detailed_route {*}$route_args} message]} {incr attempt} {
+  set stream [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $stream]]
+  close $stream
+  if {$attempt > 2 || [llength $pins] == 0} {
+    error $message
+  }
+  set pin [lindex $pins end]
+  set inst [$block findInst [string range $pin 0 [string last / $pin]-1]]
+  set net [[$inst findITerm [string range $pin [string last / $pin]+1 end]] getNet]
+  puts "eco_route: attempt $attempt stopped at $pin, net [$net getName] routed again"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+set violations [drt::detailed_route_num_drvs]
+if {$violations > 0} {
+  utl::error FLW 913 "Detailed route ends with $violations violations ($::env(REPORTS_DIR)/5_route_drc.rpt)"
+}
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+
+# CHANGES
+set added {}
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" && ![$master isBlock]} {
+    continue
+  }
+  if {![dict exists $instances_before $name]} {
+    dict incr added [$master getName]
+  } elseif {[lindex [dict get $instances_before $name] 0] ne [$master getName]} {
+    incr resized
+  }
+}
+set count 0
+dict for {master number} $added {
+  incr count $number
+}
+puts "eco_route: $count cells added ($added), $resized resized"
+
+report_eco after
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force [file rootname $::env(ECO_SOURCE)].sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force [file rootname $::env(ECO_SOURCE)].sdc $::env(RESULTS_DIR)/6_final.sdc
