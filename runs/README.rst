@@ -22,7 +22,7 @@ r08   top, on the routed       GDS           +22.3 ps     0          -15.3 ps   
       slice's views                                                                               41,418 cells
 r09   top, on the frozen       global route  +1.3 ps      0          met (flow)  0         --     257.616 x 342.63 um,     d1ece89
       outline                                                                                     88,267 um2
-r10   slice, routing ECO       detailed      --           --         --          --        --     164 cells added,         COMMIT_R10
+r10   slice, routing ECO       detailed      --           --         --          --        --     164 cells added,         817b289   
       of r06                   route, stopped                                                     not routed
 ====  =======================  ============  ===========  =========  ==========  ========  =====  =======================  =======
 
