@@ -22,8 +22,8 @@ r08   top, on the routed       GDS           +22.3 ps     0          -15.3 ps   
       slice's views                                                                               41,418 cells
 r09   top, on the frozen       global route  +1.3 ps      0          met (flow)  0         --     257.616 x 342.63 um,     d1ece89
       outline                                                                                     88,267 um2
-r10   slice, routing ECO       detailed      --           --         --          --        --     164 cells added,         817b289   
-      of r06                   route, stopped                                                     not routed
+r10   slice, routing ECO       routing,      --           --         --          --        --     164 cells added,         817b289
+      of r06                   stopped                                                            not routed
 ====  =======================  ============  ===========  =========  ==========  ========  =====  =======================  =======
 
 Figures of r04 and r06 are from sign-off's runs on the routed slice, in its own parasitics. The DRC column of r04 and r06 counts the detailed router's violations; sign-off's own DRC of the GDS is in the records. Figures of r05, r07 and r09 are the flow's, at global route, where hold is met with the flow's 8 ps margin. Figures of r08 are from sign-off's run on the routed top, which times the slices by their Liberty views.
