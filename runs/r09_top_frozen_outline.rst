@@ -24,7 +24,8 @@ hold at global route                  met with the flow's 8 ps
 
 The die height is rounded down to whole rows, so it is 342.63 um against the 342.64 um of the plan's rule in r07. The slices stand 10 um from the centre column on both sides and 10 um apart, as before.
 
-![The top at global route on the frozen outline](top_frozen_grt.png)
+.. image:: top_frozen_grt.png
+   :alt: The top at global route on the frozen outline
 
 The tree of this run was built before commit e989678, so five list banks hang on leaves behind clock gates of the delay line and a lane register, as in run r08's first tree. That makes the database functionally wrong, though it moves no figure above by much, and it serves only for the outline's figures.
 
