@@ -42,6 +42,7 @@ The RTL is frozen at commit 8ed4a5a, the last commit that changed `rtl/`. The cl
 - The top's bench catches mutants at the bar and no more (26 of 30 and 14 of 20). The slice's survivors (2 of 30, 4 of 20) sit in the age ring's epoch read, the time step at T[13], the age of the last write, and read enables whose extra reads no output shows. Each is listed in the mutants report of `make test`.
 - The slice's assertions now wait for four cycles of reset in a row, and the slice maps to a different, equivalent netlist from this RTL than the one that is routed. The routed slice keeps its older netlist, which sign-off's rtl check compares with the current RTL.
 - The age rings shift all of their 4,108 flip-flops in every cycle, which costs clock power in every slice (the routed slice reads 60.9 mW in sign-off's power check, runs/r06).
+- The slice's hold, slew and clock slew misses need a routing ECO. `make slice-eco-route` adds the 164 cells, but both of its detailed routes stopped with DRT-1231 on nets that it had not touched (runs/r10).
 - The slice's static drop is 0.60% against its 0.5% share, with the grid fed from its 48 M5 pin shapes (runs/r06).
 - The design is larger than the plan's 111,000 cells at the lowest allowed `NUM_CLASSES`: 53% more synthesized (runs/r01), and 83% more once placed with taps, clock buffers and hold buffers. The die is 262.8 x 351.3 um against the plan's 226 x 290 um.
 - `make signoff` has not been run end to end from a clean checkout; its steps were run one by one here. The slice's detailed route alone takes about three hours on four threads, and the top's about two and a half on ten.
@@ -83,6 +84,8 @@ Other targets:
 |---|---|
 | `make slice-place`, `slice-cts`, `slice-global-route`, `slice-route`, `slice-final`, `slice-gds` and the same for `top-` | each stage saves its database under `build/`, and a stage is redone when the content of its inputs changes |
 | `make SLICE_STAGE=6_final slice-views` | the slice's LEF and Liberty by corner, one corner per tool run |
+| `make slice-eco`, `slice-eco-route` | the slice's threshold-swap ECO, then its routing ECO for hold, slew and clock slew, each from sign-off's parasitics of the stage before; the routing ECO has not yet routed clean (runs/r10) |
+| `make bump-sources` | the top's supply points under the bump plan's pads, for the `[power]` section of `signoff/mre_top.toml` |
 | `make handoff` | both levels to GDS, with GDS, LEF, Liberty, netlist, SPEF and SDC of each in `build/handoff` |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` at the slice and the top, and the project's own checks, each reported |
 | `make scan-shift-slice`, `scan-shift-top`, `reset-simulation` | the scan shift simulation through every chain and the four-state reset simulation in Icarus, on the final netlists |
