@@ -56,9 +56,9 @@ The routed top. The logic stands north and south of the list banks, and the cent
 Sign-off
 --------
 
-Sign-off ran every check on the routed top but ``drc`` (``signoff run signoff/mre_top.toml --only`` all but drc, six jobs), since the deck's run on the merged top GDS takes hours; that run was started on its own and had not finished when this record was written. Beside it ran the project's own checks on the final netlists. Of the checks that ended before this record:
+Sign-off ran every check on the routed top in two runs: all but ``drc`` (``signoff run signoff/mre_top.toml --only`` with the other checks, six jobs, 50 minutes), and ``drc`` alone beside it (53 minutes), since the deck's run on the merged top GDS is the longest. Beside them ran the project's own checks on the final netlists.
 
-- Pass: lock, design, bench, coverage, gate simulation (24 runs, on the synthesized and the final netlist), size, structure (with the lockup latches, the enqueue word's constant bits and the ignored address and descriptor bits listed), crossings (with the APB handshake's entries), placement, macros, grid, routing (no marker), antenna (no rules in the kit), LVS, corners, parasitics, electrical, power, and the constraint checks (sdc, constrained, exceptions). Some of these printed FAIL only because the pending list still named them.
+- Pass: lock, design, bench, coverage, mutants, goals, drc (on the 195 of the die's 972 windows that the deck draws), gate simulation (24 runs, on the synthesized and the final netlist), size, structure (with the lockup latches, the enqueue word's constant bits and the ignored address and descriptor bits listed), crossings (with the APB handshake's entries), placement, macros, grid, routing (no marker), antenna (no rules in the kit), LVS, corners, parasitics, electrical, power, and the constraint checks (sdc, constrained, exceptions). Some of these printed FAIL only because the pending list still named them.
 - Setup passes at every corner in both modes, +22.3 ps at SS.
 - Hold misses at every corner, on paths from the slices' outputs into the top's registers::
 
@@ -74,6 +74,10 @@ Sign-off ran every check on the routed top but ``drc`` (``signoff run signoff/mr
 
   The worst nodes are the slices' own terminals: the solver draws each slice's 60.9 mW at one node, where the slice's own run spreads it over its 48 M5 straps. The top's cells still see up to 54 mV on VSS in the east channel between the slices. How much of the figure the one-node model of a slice makes, and what the top's grid needs, were not worked out.
 - Equivalence proves every point but the slices' ``scan_in`` pins (32 of 1,186 macro inputs), which the chains rewire and which ``[[inserted]]`` cannot name. The RTL check shows the same pins, and leaves 244 of 6,583 registers' next states undecided 'with differences elsewhere', those pins being the only differences it lists.
+
+- Open: levels, since the slice's whole run says FAIL and its RTL has changed since, and record, since no single run with ``--record`` has been made.
+
+The run's figures include ``power_mw=311.32``, ``setup_slack_ns=0.02226``, ``hold_slack_ns=-0.015305`` and ``die_area_um2=92314``.
 
 Own checks on the final netlists: the scan shift simulation passes through all nine chains (266 lockup latches, 4,416 stages on each clk chain), the four-state reset simulation passes, and flat timing fails::
 

@@ -2,7 +2,7 @@
 
 Oarlock-MRE is the downstream multicast replication and policing engine of a cable head-end ASIC, built on ASAP7 for 900 MHz. It accepts one packet descriptor a cycle, shapes the traffic classes against their guaranteed shares, walks each session group's fan-out list one 64-bit word a cycle, polices every copy against its service flow's two buckets and its subscriber's bucket, and sends the surviving copies to the queue manager on four enqueue ports. The design is a top (`mre_top`) holding four hardened policing slices (`mre_slice`) and 34 SRAM macros.
 
-**The design is not signed off.** Both levels are routed to GDS with no routing violations. The slice has had a whole `signoff run` and a second on its threshold-swap ECO (run r06). The top was routed against the routed slice's views and has had a `signoff run` of every check but `drc`, whose separate run on the top's GDS had not finished at this commit (run r08). The misses of both levels are listed below and in `signoff/pending`. No level has a SIGNOFF PASS.
+**The design is not signed off.** Both levels are routed to GDS with no routing violations. The slice has had a whole `signoff run` and a second on its threshold-swap ECO (run r06). The top was routed against the routed slice's views, and every sign-off check has run on it, in two runs: all but `drc`, then `drc` alone (run r08). The misses of both levels are listed below and in `signoff/pending`. No level has a SIGNOFF PASS.
 
 ![The routed slice: flow and subscriber banks in two columns on the west, the update loop in the centre, the age rings to the east](runs/slice_route.png)
 
@@ -24,7 +24,7 @@ Oarlock-MRE is the downstream multicast replication and policing engine of a cab
 | layers | slice M1-M5, top to M7, M8-M9 grid only | set in the flow and held by `scripts/check_floorplan.tcl` | runs/r03 |
 | coverage | 90% of lines and branches | 100% of lines and branches at the slice, 99.5% and 99.4% at the top | `make test`, 7890ad0 |
 | mutants | 26 of 30, 14 of 20 in control logic | top 26 and 14, slice 28 and 16 | `make test`, 7890ad0 |
-| sign-off | SIGNOFF PASS at both levels | slice: one whole run and a second on its ECO, neither a pass; open misses are hold (-3.3 ps), data and clock slew and static drop (0.60%); top: every check but drc, which ran on its own and had not finished; open misses are hold (-15.3 ps), clock slew and one port register's skew, and the slices' rewired scan_in pins in equiv and rtl; the other checks that ended passed | runs/r06, runs/r08 |
+| sign-off | SIGNOFF PASS at both levels | slice: one whole run and a second on its ECO, neither a pass; open misses are hold (-3.3 ps), data and clock slew and static drop (0.60%); top: every check, in two runs (drc alone); open misses are hold (-15.3 ps), clock slew and one port register's skew, static drop (6.85% and 9.73%), and the slices' rewired scan_in pins in equiv and rtl; levels and record stay open; drc, mutants and the other checks passed | runs/r06, runs/r08 |
 
 Open items with their figures are listed in `signoff/pending`.
 
