@@ -26,7 +26,7 @@ slice-picture top-picture: %-picture:
 # of its routed database, pasted into signoff/mre_top.toml.
 .PHONY: bump-sources
 bump-sources:
-	BUMP_ODB=$(top_results)/6_final.odb BUMP_OUT=$(BUILD)/bump_sources.toml openroad -exit -no_init scripts/bump_sources.tcl
+	BUMP_ODB=$(top_eco_grid)/6_final.odb BUMP_OUT=$(BUILD)/bump_sources.toml openroad -exit -no_init scripts/bump_sources.tcl
 	@echo "wrote $(BUILD)/bump_sources.toml"
 
 # OWN CHECKS

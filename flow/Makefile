@@ -165,13 +165,20 @@ $(eval $(call stages,top,$(slice_view_files)))
 # the slice.
 slice_eco := $(slice_work)/results/asap7/mre_slice/eco
 ECO_SETUP_MARGIN ?= 12
+slice_spef_dir := $(BUILD)/signoff/mre_slice_spef/parasitics
+slice_spefs := $(slice_spef_dir)/SS.spef $(slice_spef_dir)/FF.spef
+
+$(slice_spefs) &: $(slice_results)/6_final.odb
+	signoff run signoff/mre_slice.toml -D variant=base --only parasitics --out $(dir $(slice_spef_dir))
 
 $(slice_work)/stamps/eco: FORCE
 	$(call digest,cat flow/tcl/eco.tcl; echo $(ECO_SETUP_MARGIN))
 
-$(slice_eco)/6_final.gds: $(slice_results)/6_final.gds $(slice_work)/stamps/eco
+# The extraction follows the routed database, which is a prerequisite of
+# its own, so it is only ordered before the ECO.
+$(slice_eco)/6_final.gds: $(slice_results)/6_final.gds $(slice_work)/stamps/eco | $(slice_spefs)
 	rm -rf $(slice_eco)
-	+$(call orfs,slice) FLOW_VARIANT=eco ECO_SOURCE=$(slice_results)/6_final.odb ECO_SPEF_DIR=$(BUILD)/signoff/mre_slice/parasitics \
+	+$(call orfs,slice) FLOW_VARIANT=eco ECO_SOURCE=$(slice_results)/6_final.odb ECO_SPEF_DIR=$(slice_spef_dir) \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	  RUN_SCRIPT=$(MRE_ROOT)/flow/tcl/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	+$(call orfs,slice) FLOW_VARIANT=eco do-6_report do-gds
@@ -195,31 +202,35 @@ $(slice_views)/mre_slice.lef: $(slice_views)/mre_slice_slow.lib
 slice-views: $(slice_view_files)
 
 # TOP VIEWS
-top_views := $(top_work)/views/6_final
+# From the top's last ECO, for chip integration.
+top_views := $(top_work)/views/eco_grid
 top_view_files := $(top_views)/mre_top.lef $(top_views)/mre_top_slow.lib $(top_views)/mre_top_fast.lib \
   $(top_views)/mre_top_typical.lib
 
-$(top_views)/mre_top_%.lib: $(top_results)/6_final.odb flow/tcl/abstract.tcl
+$(top_views)/mre_top_%.lib: $(top_eco_grid)/6_final.gds flow/tcl/abstract.tcl
 	@mkdir -p $(top_views)
-	+$(call orfs,top) CORNERS=$* VIEW_SOURCE=6_final VIEW_DIR=$(top_views) \
+	+$(top_final_orfs) CORNERS=$* VIEW_SOURCE=6_final VIEW_DIR=$(top_views) \
 	  RUN_SCRIPT=$(MRE_ROOT)/flow/tcl/abstract.tcl RUN_LOG_NAME_STEM=abstract_$* run
 
 $(top_views)/mre_top.lef: $(top_views)/mre_top_slow.lib
 
 # HAND-OFF
 # GDS, abstract, Liberty by corner, netlist, parasitics and constraints of
-# each level, from its routed database.
+# each level, from its last ECO: the slice's routing ECO and the top's grid
+# ECO. The top's own flow runs against the routed slice's views, and its
+# ECOs against those and then the final slice's.
 handoff := $(BUILD)/handoff
 
 .PHONY: handoff
 handoff:
 	$(MAKE) slice-gds
-	$(MAKE) SLICE_STAGE=6_final slice-views top-gds $(top_view_files)
+	$(MAKE) SLICE_STAGE=6_final slice-views slice-eco-route slice-final-views
+	$(MAKE) SLICE_STAGE=6_final top-eco-grid $(top_view_files)
 	rm -rf $(handoff)
 	mkdir -p $(handoff)/mre_slice $(handoff)/mre_top
-	cp $(slice_results)/6_final.gds $(slice_results)/6_final.v $(slice_results)/6_final.spef $(handoff)/mre_slice/
-	cp $(slice_work)/views/6_final/mre_slice* constraints/mre_slice*.sdc $(handoff)/mre_slice/
-	cp $(top_results)/6_final.gds $(top_results)/6_final.v $(top_results)/6_final.spef $(handoff)/mre_top/
+	cp $(slice_eco_route)/6_final.gds $(slice_eco_route)/6_final.v $(slice_eco_route)/6_final.spef $(handoff)/mre_slice/
+	cp $(slice_final_view_files) constraints/mre_slice*.sdc $(handoff)/mre_slice/
+	cp $(top_eco_grid)/6_final.gds $(top_eco_grid)/6_final.v $(top_eco_grid)/6_final.spef $(handoff)/mre_top/
 	cp $(top_view_files) constraints/mre_top*.sdc $(handoff)/mre_top/
 	ls -l $(handoff)/*
 

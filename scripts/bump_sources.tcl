@@ -1,9 +1,10 @@
 # BUMP PLAN
-# Each rail has a bump every 50 um in both directions on a 16 um pad, and
-# the rails' rows are 25 um apart, so that no two pads overlap. A pad sits
-# over every other M9 strap of its rail, and each strap point under the pad,
-# every 2 um along the strap, is a supply source. Writes the [power] lines
-# of the top's sign-off configuration.
+# Each rail has a bump every 50 um in both directions on a 16 um pad. The
+# array is centred on the die, and the second rail's pads sit half a pitch
+# off in both directions, so that no two pads overlap. A pad counts when its
+# centre lies on the die. Every M9 strap of the pad's rail whose centre line
+# passes under the pad gives a supply source every 2 um along it, within
+# the pad. Writes the [power] lines of the top's sign-off configuration.
 read_db $::env(BUMP_ODB)
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -11,9 +12,15 @@ set pitch 50.0
 set half_pad 8.0
 set step 2.0
 
-set die_top [expr {[[$block getDieArea] yMax] / double($units)}]
+set die [$block getDieArea]
+set die_right [expr {[$die xMax] / double($units)}]
+set die_top [expr {[$die yMax] / double($units)}]
+set columns [expr {int(($die_right - 2 * $half_pad) / $pitch) + 1}]
+set first_column [expr {($die_right - ($columns - 1) * $pitch) / 2.0}]
+set first_row [expr {($die_top - int(($die_top - 2 * $half_pad) / $pitch) * $pitch) / 2.0}]
+
 set lines {}
-foreach net_name {VDD VSS} first_row {25.0 50.0} {
+foreach net_name {VDD VSS} offset [list 0.0 [expr {$pitch / 2.0}]] {
   set net [$block findNet $net_name]
   if {$net eq "NULL"} {
     error "bump_sources: no net $net_name"
@@ -27,21 +34,29 @@ foreach net_name {VDD VSS} first_row {25.0 50.0} {
       }
     }
   }
-  if {[llength $straps] < 2} {
-    error "bump_sources: $net_name has [llength $straps] M9 straps"
-  }
-  set straps [lsort -real -index 0 $straps]
   set points {}
   set pads 0
-  foreach strap [lmap {even odd} $straps { set even }] {
-    lassign $strap x bottom top
-    for {set y $first_row} {$y + $half_pad <= $die_top} {set y [expr {$y + $pitch}]} {
+  for {set x [expr {$first_column - $offset}]} {$x <= $die_right} {set x [expr {$x + $pitch}]} {
+    if {$x < 0} {
+      continue
+    }
+    for {set y [expr {$first_row + $offset}]} {$y <= $die_top} {set y [expr {$y + $pitch}]} {
       incr pads
-      for {set offset -$half_pad} {$offset <= $half_pad} {set offset [expr {$offset + $step}]} {
-        set point_y [expr {$y + $offset}]
-        if {$point_y >= $bottom && $point_y <= $top} {
-          lappend points [format {["M9", %.3f, %.3f]} $x $point_y]
+      set under 0
+      foreach strap $straps {
+        lassign $strap strap_x bottom top
+        if {abs($strap_x - $x) > $half_pad} {
+          continue
         }
+        incr under
+        for {set point_y [expr {$y - $half_pad}]} {$point_y <= $y + $half_pad} {set point_y [expr {$point_y + $step}]} {
+          if {$point_y >= $bottom && $point_y <= $top} {
+            lappend points [format {["M9", %.3f, %.3f]} $strap_x $point_y]
+          }
+        }
+      }
+      if {$under == 0} {
+        error [format "bump_sources: the %s pad at (%.2f, %.2f) covers no M9 strap of its rail" $net_name $x $y]
       }
     }
   }

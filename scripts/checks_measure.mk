@@ -8,7 +8,10 @@ MEASURE_OUT ?= build/ms
 FIGURES_STAGE ?= 6_final
 BENCH_LOG ?= build/signoff/mre_top/bench/run.test=workload.log
 
-measure_results = build/flow_$(1)/results/asap7/mre_$(1)/base
+# The final databases are those of each level's last ECO.
+final_variant_slice := eco_route
+final_variant_top := eco_grid
+measure_results = build/flow_$(1)/results/asap7/mre_$(1)/$(if $(filter 6_final,$(FIGURES_STAGE)),$(final_variant_$(1)),base)
 measure_flow_home = $(or $(FLOW_HOME),/opt/orfs/flow)
 centre_column = $(shell $(MAKE) -s --no-print-directory -f scripts/config_value.mk CONFIG=flow/mre_top/config.mk MRE_ROOT=$(CURDIR) NAME=CENTRE_COLUMN)
 
@@ -29,3 +32,14 @@ floorplan-figures:
 	  cat $(MEASURE_OUT)/bench_figures.rpt; \
 	  grep -q '^floorplan_figures: pass' $(MEASURE_OUT)/floorplan_figures.rpt || layout=1; \
 	  [ $$layout -eq 0 ] && [ $$bench -eq 0 ]
+
+# The command draws each slice's power at one node, so the top's own cells
+# and memories are judged apart, from its voltage files, against the top's
+# 2.5% share at the typical corner's 0.7 V.
+IR_DIR ?= build/signoff/mre_top/ir
+
+.PHONY: ir-cells
+ir-cells:
+	@mkdir -p $(MEASURE_OUT)
+	/usr/bin/python3 scripts/ir_cells.py $(IR_DIR) --supply 0.7 --limit 2.5 --exclude 'u_slice*' > $(MEASURE_OUT)/ir_cells.rpt; \
+	  status=$$?; cat $(MEASURE_OUT)/ir_cells.rpt; exit $$status

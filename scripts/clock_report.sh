@@ -41,16 +41,17 @@ case $source in
       spef_slow[$level]=$(corner_spef "$out/parasitics" SS WC)
       spef_fast[$level]=$(corner_spef "$out/parasitics" FF BC)
     done
-    view_stage=6_final
+    view_stage=eco_route
     ;;
   final)
+    declare -A variant=([top]=eco_grid [slice]=eco_route)
     for level in top slice; do
-      results=$root/build/flow_$level/results/asap7/mre_$level/base
+      results=$root/build/flow_$level/results/asap7/mre_$level/${variant[$level]}
       netlist[$level]=$results/6_final.v
       spef_slow[$level]=$results/6_final.spef
       spef_fast[$level]=$results/6_final.spef
     done
-    view_stage=6_final
+    view_stage=eco_route
     ;;
   estimate)
     stage=${CLOCK_STAGE:-4_cts}

@@ -51,8 +51,9 @@ case $source in
     clocks=propagated
     ;;
   final)
+    declare -A variant=([top]=eco_grid [slice]=eco_route)
     for level in top slice; do
-      results=$root/build/flow_$level/results/asap7/mre_$level/base
+      results=$root/build/flow_$level/results/asap7/mre_$level/${variant[$level]}
       netlist[$level]=$results/6_final.v
       spef_slow[$level]=$results/6_final.spef
       spef_fast[$level]=$results/6_final.spef

@@ -15,19 +15,17 @@ step() {
   echo "$? $((SECONDS - start))" >"$out/status/$name"
 }
 
-slice_final=build/flow_slice/results/asap7/mre_slice/base/6_final
-top_final=build/flow_top/results/asap7/mre_top/base/6_final
+slice_final=build/flow_slice/results/asap7/mre_slice/eco_route/6_final
+top_final=build/flow_top/results/asap7/mre_top/eco_grid/6_final
 
 # LAYOUT
+# Both levels to GDS with their ECOs, and the hand-off views.
 step layout make handoff
 
 # SIGN-OFF
-# The slice's ECO reads the parasitics of its first run, and is judged in a
-# run of its own. The top's check of levels reads the slice's run from
-# build/signoff.
+# Each level's last ECO, the slice first: the top's check of levels reads
+# the slice's run from build/signoff.
 step slice_signoff signoff run signoff/mre_slice.toml --out build/signoff/mre_slice
-step slice_eco make slice-eco
-step slice_eco_signoff signoff run signoff/mre_slice.toml -D variant=eco --out build/signoff/mre_slice_eco
 step top_signoff signoff run signoff/mre_top.toml --out build/signoff/mre_top
 
 # OWN CHECKS
@@ -38,9 +36,10 @@ step reset_simulation make reset-simulation
 step flat_timing make flat-timing
 step clock_report make clock-report
 step floorplan_figures make floorplan-figures
+step ir_cells make ir-cells
 
-steps=(layout slice_signoff slice_eco slice_eco_signoff top_signoff macros scan_shift_slice scan_shift_top reset_simulation flat_timing
-  clock_report floorplan_figures)
+steps=(layout slice_signoff top_signoff macros scan_shift_slice scan_shift_top reset_simulation flat_timing
+  clock_report floorplan_figures ir_cells)
 passed=0
 failed=0
 for name in "${steps[@]}"; do
@@ -54,7 +53,7 @@ for name in "${steps[@]}"; do
     failed=$((failed + 1))
   fi
 done
-grep -h "^SIGNOFF" "$out/slice_signoff.log" "$out/slice_eco_signoff.log" "$out/top_signoff.log"
+grep -h "^SIGNOFF" "$out/slice_signoff.log" "$out/top_signoff.log"
 
 echo "signoff: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,10 +1,11 @@
 include = "signoff/mre_slice.limits.toml"
 design = "designs/mre_slice.json"
 
-# The routed slice is the flow's base variant; -D variant=eco judges the
-# threshold-swap ECO made on it (make slice-eco).
+# The hand-off is the slice after its routing ECO (make slice-eco-route).
+# -D variant=base judges the routed slice, and -D variant=eco its
+# threshold-swap ECO.
 [vars]
-variant = "base"
+variant = "eco_route"
 
 [files]
 synth = "build/flow_slice/results/asap7/mre_slice/base/1_2_yosys.v"

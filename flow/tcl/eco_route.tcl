@@ -24,7 +24,8 @@ foreach {corner name} $corner_spefs {
 proc register_clock_slew {net scene} {
   set worst 0.0
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] || ![[[$iterm getInst] getMaster] isSequential]} {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal] || ![$master isSequential] || [$master isBlock]} {
       continue
     }
     set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
@@ -134,6 +135,27 @@ foreach net [$block getNets] {
 global_route -start_incremental
 est::set_parasitics_src placement
 
+# CLOCK DELAY
+# A clock net named in ECO_CLOCK_DELAY gets a buffer between its driver and
+# its loads, so that the registers below it are clocked later. This serves
+# port registers whose clock comes earlier than sign-off's port skew allows.
+set count 0
+foreach name $::env(ECO_CLOCK_DELAY) {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    utl::error FLW 922 "ECO_CLOCK_DELAY names $name, which is not a clock net"
+  }
+  set driver [$net getFirstOutput]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver} {
+      lappend loads $iterm
+    }
+  }
+  insert_buffer_before $net $::env(ECO_CLOCK_DELAY_BUFFER) clock_delay_[incr count] $loads [[$driver getInst] getLocation]
+  puts "eco_route: $name delayed by a buffer before its [llength $loads] loads"
+}
+
 # CLOCK LEAVES
 # A leaf whose register pins are slow at the typical corner is split. Its
 # registers move to a second buffer of the same cell, driven from the same
@@ -156,8 +178,21 @@ foreach net [clock_nets] {
       lappend moved $iterm
     }
   }
+  # A leaf of registers alone keeps the half of them nearer its buffer.
   if {[llength $moved] == [llength [$net getITerms]] - 1} {
-    utl::error FLW 911 "Clock leaf [$net getName] ([format %.1f $slew] ps) has no macro pin to leave on its buffer"
+    lassign [$driver getLocation] driver_x driver_y
+    set distances {}
+    foreach iterm $moved {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend distances [list $iterm [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+    }
+    set moved {}
+    foreach pair [lrange [lsort -integer -index 1 $distances] [expr {[llength $distances] / 2}] end] {
+      lappend moved [lindex $pair 0]
+    }
+  }
+  if {[llength $moved] == 0} {
+    utl::error FLW 911 "Clock leaf [$net getName] ([format %.1f $slew] ps) has no register to move"
   }
   set x 0
   set y 0
@@ -318,28 +353,71 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco_route: $rerouted nets to route again, and $neighbours nets of nearby cells"
+
+# Nets at whose pins an earlier attempt stopped
+if {[file exists $::env(ECO_RETRY_LIST)]} {
+  set stream [open $::env(ECO_RETRY_LIST)]
+  foreach name [split [string trim [read $stream]] \n] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 920 "Net $name of $::env(ECO_RETRY_LIST) is not in the design"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco_route: $name routed again after an earlier attempt"
+  }
+  close $stream
+}
 global_route -end_incremental
+
+# With the scope "all", every signal net is routed again from a new global
+# route on the ECO's placement. Routing only the changed nets stopped twice
+# with DRT-1231 on nets routed before the ECO (runs/r10).
+if {$::env(ECO_ROUTE_SCOPE) eq "all"} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  source $::env(FASTROUTE_TCL)
+  if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} {
+    source $::env(PRE_GLOBAL_ROUTE_TCL)
+  }
+  pin_access
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_route.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+  repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+  check_placement -verbose
+} elseif {$::env(ECO_ROUTE_SCOPE) ne "changed"} {
+  utl::error FLW 919 "ECO_ROUTE_SCOPE is $::env(ECO_ROUTE_SCOPE), not all or changed"
+}
 
 # DETAILED ROUTE
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
   -droute_end_iter 64 -verbose 1]
-# A pin without an access point is read from the log, since the error
-# carries only its number. Its net loses its wires and the route starts
-# again, twice at most.
-for {set attempt 1} {[catch {detailed_route {*}$route_args} message]} {incr attempt} {
+# A pin without an access point (DRT-1231) is read from the log, since the
+# error carries only its number. Its net joins the retry list, whose nets
+# lose their wires before routing, and make starts the script again.
+if {[catch {detailed_route {*}$route_args} message]} {
   set stream [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
   set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $stream]]
   close $stream
-  if {$attempt > 2 || [llength $pins] == 0} {
+  if {[llength $pins] == 0} {
     error $message
   }
   set pin [lindex $pins end]
   set inst [$block findInst [string range $pin 0 [string last / $pin]-1]]
   set net [[$inst findITerm [string range $pin [string last / $pin]+1 end]] getNet]
-  puts "eco_route: attempt $attempt stopped at $pin, net [$net getName] routed again"
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
+  set stream [open $::env(ECO_RETRY_LIST) a]
+  puts $stream [$net getName]
+  close $stream
+  utl::error FLW 921 "Detailed route stopped at $pin, net [$net getName] listed in $::env(ECO_RETRY_LIST)"
+}
+
+# ANTENNAS
+for {set round 1} {$round <= $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
 }
 set violations [drt::detailed_route_num_drvs]
 if {$violations > 0} {
