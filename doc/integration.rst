@@ -23,4 +23,4 @@ Scan
 Power
 -----
 
-The engine takes its supplies from the chip grid on M8 and M9 and uses nothing above M7 for signals. The sign-off of the top assumes a bump of each rail every 50 um in both directions, on a 16 um pad, and takes the M9 straps under each pad's footprint as that rail's supply points. Chip integration must confirm this bump plan. The 3% static drop is shared as 0.5% inside a slice and 2.5% at the top. The macro powers used for the drop are estimates at full activity: 4 mW per 256x64, 3 mW per 128x64 of either kind and 2 mW per 256x32.
+The engine takes its supplies from the chip grid on M8 and M9 and uses nothing above M7 for signals. Each rail has a 1.6 um strap every 6.25 um on both layers, M8 running east-west and M9 north-south. The sign-off of the top assumes a bump of each rail every 50 um in both directions, on a 16 um pad. The VDD array is centred on the die, and the VSS array sits 25 um off it in both directions, so that its pads alternate with VDD's. A pad counts when its centre lies on the die, which gives 35 VDD and 42 VSS pads on the 262.8 x 351.27 um die. The M9 straps of the pad's rail under its footprint are that rail's supply points. Chip integration must confirm this bump plan. The 3% static drop is shared as 0.5% inside a slice and 2.5% at the top. The macro powers used for the drop are estimates at full activity: 4 mW per 256x64, 3 mW per 128x64 of either kind and 2 mW per 256x32.

@@ -217,8 +217,8 @@ $(top_views)/mre_top.lef: $(top_views)/mre_top_slow.lib
 # HAND-OFF
 # GDS, abstract, Liberty by corner, netlist, parasitics and constraints of
 # each level, from its last ECO: the slice's routing ECO and the top's grid
-# ECO. The top's own flow runs against the routed slice's views, and its
-# ECOs against those and then the final slice's.
+# ECO. The top, its ECOs included, integrates the routed slice before the
+# slice's ECOs.
 handoff := $(BUILD)/handoff
 
 .PHONY: handoff

@@ -57,17 +57,9 @@ endef
 # (runs/r10), so every signal net of the slice is routed again.
 $(eval $(call eco_route,slice,$(slice_eco)/6_final.odb,signoff/mre_slice.toml -D variant=eco,all,$(ECO_HOLD_MARGIN),,8,))
 
-# The top's hold misses lie on paths out of the slices, timed against the
-# routed slice's views. Lane 0's gated clock is delayed, since its port
-# registers come 61.4 ps before the mean at SS against the 55.6 ps that
-# sign-off allows (runs/r08).
-TOP_ECO_HOLD_MARGIN ?= 8
-TOP_ECO_CLOCK_DELAY ?= u_lane0/gated_clk
-$(eval $(call eco_route,top,$(top_results)/6_final.odb,signoff/mre_top.toml -D top_variant=base -D slice_stage=6_final -D slice_variant=base,changed,$(TOP_ECO_HOLD_MARGIN),$(TOP_ECO_CLOCK_DELAY),7,$(slice_view_files)))
-
 # FINAL SLICE VIEWS
-# Views of the slice after its routing ECO, one corner a tool run, for the
-# top's grid ECO, its hand-off and its sign-off.
+# Views of the slice after its routing ECO, one corner a tool run, for its
+# hand-off.
 slice_final_views := $(slice_work)/views/eco_route
 slice_final_view_files := $(addprefix $(slice_final_views)/,mre_slice.lef mre_slice_slow.lib mre_slice_fast.lib \
   mre_slice_typical.lib)
@@ -84,21 +76,32 @@ slice-final-views: $(slice_final_view_files)
 
 # TOP GRID ECO
 # The chip grid on M8 and M9 of the routed top is built again at a finer
-# pitch. Signals stop at M7, so no wire is routed again.
+# pitch. Signals stop at M7, so no wire is routed again, and the top's
+# routing ECO follows on this database.
 top_eco_grid := $(top_work)/results/asap7/mre_top/eco_grid
 TOP_CHIP_GRID_PITCH ?= 6.25
 
 $(top_work)/stamps/eco_grid: FORCE
 	$(call digest,cat flow/tcl/eco_grid.tcl flow/tcl/pdn_top.tcl; echo $(TOP_CHIP_GRID_PITCH))
 
-# It also takes the slice's views and GDS from after the slice's routing ECO.
-top_final_orfs = $(call orfs,top) FLOW_VARIANT=eco_grid SLICE_VIEWS=$(slice_final_views) SLICE_GDS=$(slice_eco_route)/6_final.gds
+# The top integrates the routed slice, through its views and GDS, as its
+# own flow and its routing ECO do. The slice after its routing ECO has not
+# yet been integrated.
+top_final_orfs = $(call orfs,top) FLOW_VARIANT=eco_grid
 
-$(top_eco_grid)/6_final.gds: $(top_eco_route)/6_final.gds $(top_work)/stamps/eco_grid $(slice_final_view_files)
+$(top_eco_grid)/6_final.gds: $(top_results)/6_final.gds $(top_work)/stamps/eco_grid $(slice_view_files)
 	rm -rf $(top_eco_grid) $(top_work)/logs/asap7/mre_top/eco_grid $(top_work)/reports/asap7/mre_top/eco_grid
-	+$(top_final_orfs) ECO_SOURCE=$(top_eco_route)/6_final.odb CHIP_GRID_PITCH=$(TOP_CHIP_GRID_PITCH) \
+	+$(top_final_orfs) ECO_SOURCE=$(top_results)/6_final.odb CHIP_GRID_PITCH=$(TOP_CHIP_GRID_PITCH) \
 	  RUN_SCRIPT=$(MRE_ROOT)/flow/tcl/eco_grid.tcl RUN_LOG_NAME_STEM=6_0_eco_grid run
 	+$(top_final_orfs) do-6_report do-gds
 
 .PHONY: top-eco-grid
 top-eco-grid: $(top_eco_grid)/6_final.gds
+
+# The top's hold misses lie on paths out of the slices, timed against the
+# routed slice's views. Lane 0's gated clock is delayed, since its port
+# registers come 61.4 ps before the mean at SS against the 55.6 ps that
+# sign-off allows (runs/r08).
+TOP_ECO_HOLD_MARGIN ?= 8
+TOP_ECO_CLOCK_DELAY ?= u_lane0/gated_clk
+$(eval $(call eco_route,top,$(top_eco_grid)/6_final.odb,signoff/mre_top.toml -D top_variant=eco_grid -D slice_stage=6_final -D slice_variant=base,changed,$(TOP_ECO_HOLD_MARGIN),$(TOP_ECO_CLOCK_DELAY),7,$(slice_view_files) $(top_eco_grid)/6_final.gds))

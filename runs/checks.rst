@@ -78,3 +78,14 @@ Flat timing, clock report and floorplan figures (``make flat-timing``, ``make cl
 - bench figures: a malformed ``FIGURE`` line, a missing latency line, a latency of 14, a failing run, a missing log
 
 The flat and clock runs read a copy of the kit's sequential Liberty, written under ``build/ms``, with the clock gate's ``when`` condition removed; with the kit's file as it is, 960 slice endpoints went untimed in shift mode.
+
+Drop on the top's own cells (``make ir-cells``)
+-----------------------------------------------
+
+Sign-off draws each slice's power at one node, so ``scripts/ir_cells.py`` reads the top's ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` from sign-off's run and gives the worst drop on every instance but the slices, against the top's 2.5% share at 0.7 V. The bad inputs in ``tests/cases/ir_cells`` hold a VDD row 30 mV down and a VSS row with no voltage; both fail, and so does a missing folder, each with exit status 1::
+
+    FAIL VDD: 4.29% (30.0 mV) at u_cell_b (3.0, 4.0), at most 2.5%
+    FAIL VSS: tests/cases/ir_cells/VSS.voltage.csv, line 3: no voltage in {...}
+    ir_cells: FAIL
+
+On sign-off's files of the routed top before its grid ECO (run r08) it fails as well, with 3.27% on VDD and 7.72% on VSS at the top's cells in the east channel.

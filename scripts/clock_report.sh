@@ -41,7 +41,7 @@ case $source in
       spef_slow[$level]=$(corner_spef "$out/parasitics" SS WC)
       spef_fast[$level]=$(corner_spef "$out/parasitics" FF BC)
     done
-    view_stage=eco_route
+    view_stage=6_final
     ;;
   final)
     declare -A variant=([top]=eco_grid [slice]=eco_route)
@@ -51,7 +51,7 @@ case $source in
       spef_slow[$level]=$results/6_final.spef
       spef_fast[$level]=$results/6_final.spef
     done
-    view_stage=eco_route
+    view_stage=6_final
     ;;
   estimate)
     stage=${CLOCK_STAGE:-4_cts}
