@@ -21,6 +21,17 @@ slice-picture top-picture: %-picture:
 	$${PYTHON_EXE:-/opt/eda/bin/python3} scripts/layout_picture.py $(BUILD)/pictures/$*_$(PICTURE_STAGE).boxes \
 	  $(BUILD)/pictures/$*_$(PICTURE_STAGE).png $(PICTURE_WIDTH)
 
+# The static drop on the top's own cells, from sign-off's voltage file of
+# one rail, binned at 2 um in steps of 0.5% of the typical corner's 0.7 V.
+DROP_RAIL ?= VSS
+DROP_DIE ?= 262.8 351.27
+
+.PHONY: drop-picture
+drop-picture:
+	mkdir -p $(BUILD)/pictures
+	$${PYTHON_EXE:-/opt/eda/bin/python3} scripts/drop_picture.py build/signoff/mre_top/ir/$(DROP_RAIL).voltage.csv \
+	  $(BUILD)/pictures/top_drop_$(DROP_RAIL).png $(PICTURE_WIDTH) 0.7 $(if $(filter VSS,$(DROP_RAIL)),vss,vdd) $(DROP_DIE)
+
 # BUMP PLAN
 # The top's supply sources for sign-off's drop analysis, from the M9 straps
 # of its routed database, pasted into signoff/mre_top.toml.

@@ -62,8 +62,8 @@ Runs named ``test=...`` are runs of the top-level testbench, listed in ``designs
    * - R10
      - About 135 mW on the die gave about 4% static drop at the top with one source point a bump.
      - serious
-     - 0.5% of the drop in the slice and 2.5% at the top; a bump every 50 um on a 16 um pad, fed at the M9 points under each pad.
-     - sign-off's drop check: the slice reads 0.60% against its 0.5% share (``runs/r06``), and the top, fed at the bump plan's points, 6.85% on VDD and 9.73% on VSS against 2.5% (``runs/r08``); both are listed as misses
+     - 0.5% of the drop in the slice and 2.5% at the top; a bump every 50 um on a 16 um pad, fed at the M9 points under each pad. The top's M8 and M9 carry a strap of each rail every 6.25 um.
+     - sign-off's drop check: the slice reads 0.60% against its 0.5% share (``runs/r06``), a miss; the top reads 3.50% and 3.38%, all of it at the single node where the command draws each slice's power, and 0.86% and 1.12% on its own cells (``runs/r12``; 6.85% and 9.73% with a strap every 25 um, ``runs/r08``)
    * - R11
      - A wide rate times a 16-bit elapsed time in one stage needed about 1.33 ns.
      - moderate

@@ -24,8 +24,12 @@ r09   top, on the frozen       global route  +1.3 ps      0          met (flow) 
       outline                                                                                     88,267 um2
 r10   slice, routing ECO       routing,      --           --         --          --        --     164 cells added,         817b289
       of r06                   stopped                                                            not routed
+r11   slice, routing ECO       GDS           --           --         --          0         0      164 cells added,         4ae6274
+      of r06, all nets                                                                            every net routed again
+r12   top, grid ECO of r08     GDS           +22.4 ps     0          -15.2 ps    0         0      262.8 x 351.27 um,       4ae6274
+                                                                                                  41,418 cells
 ====  =======================  ============  ===========  =========  ==========  ========  =====  =======================  =======
 
-Figures of r04 and r06 are from sign-off's runs on the routed slice, in its own parasitics. The DRC column of r04 and r06 counts the detailed router's violations; sign-off's own DRC of the GDS is in the records. Figures of r05, r07 and r09 are the flow's, at global route, where hold is met with the flow's 8 ps margin. Figures of r08 are from sign-off's run on the routed top, which times the slices by their Liberty views.
+Figures of r04 and r06 are from sign-off's runs on the routed slice, in its own parasitics. The DRC column of r04 and r06 counts the detailed router's violations; sign-off's own DRC of the GDS is in the records. Figures of r05, r07 and r09 are the flow's, at global route, where hold is met with the flow's 8 ps margin. Figures of r08 and r12 are from sign-off's runs on the routed top, which time the slices by their Liberty views.
 
-Records: ``r01_first_synthesis.rst``, ``r02_slice_place.rst``, ``r03_top_place.rst``, ``r04_slice_route.rst``, ``r05_top_tree.rst``, ``r06_slice_signoff.rst``, ``r07_slice_frozen_outline.rst``, ``r08_top_route.rst``, ``r09_top_frozen_outline.rst``, ``r10_slice_routing_eco.rst``. The own checks' failures on bad inputs are in ``checks.rst``.
+Records: ``r01_first_synthesis.rst``, ``r02_slice_place.rst``, ``r03_top_place.rst``, ``r04_slice_route.rst``, ``r05_top_tree.rst``, ``r06_slice_signoff.rst``, ``r07_slice_frozen_outline.rst``, ``r08_top_route.rst``, ``r09_top_frozen_outline.rst``, ``r10_slice_routing_eco.rst``, ``r11_slice_routing_eco_all_nets.rst``, ``r12_top_grid_eco.rst``. The own checks' failures on bad inputs are in ``checks.rst``.

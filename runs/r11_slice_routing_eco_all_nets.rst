@@ -1,0 +1,22 @@
+r11: the slice's routing ECO, every net routed again
+====================================================
+
+The routing ECO of r10 routed only the nets that its 164 new cells touched, with their neighbours, and both of its detailed routes stopped with DRT-1231 on older nets in the third pass. The ECO now keeps its placement, removes the wires of every signal net, and routes them all again from a new global route (``ECO_ROUTE_SCOPE = all`` in ``flow/eco_route.mk``), on eight threads. Its parasitics come from ``signoff run --only parasitics`` on the threshold-swap ECO, which make now runs itself.
+
+The edits are those of r10: three clock leaves split (65, 81 and 53, at 64.7, 63.2 and 55.2 ps), 11 slow nets buffered at their drivers after ``repair_design``, and 97 hold buffers to a 6 ps margin at FF, 164 cells in all, with no cell resized or moved::
+
+    eco_route: 164 cells added (BUFx2_ASAP7_75t_L 130 BUFx4_ASAP7_75t_L 11 BUFx24_ASAP7_75t_L 4 BUFx6f_ASAP7_75t_L 5 BUFx12_ASAP7_75t_L 7 BUFx12f_ASAP7_75t_L 3 BUFx10_ASAP7_75t_L 3 BUFx16f_ASAP7_75t_L 1), 0 resized
+
+The global route had no overflow (M2 41.7%, M3 44.2%, M4 23.4%, M5 18.1% of tracks), and the detailed route ended clean in 1 h 32 min::
+
+    [INFO DRT-0199]   Number of violations = 14797.
+    [INFO DRT-0199]   Number of violations = 2266.
+    [INFO DRT-0199]   Number of violations = 1727.
+    [INFO DRT-0199]   Number of violations = 35.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The script's own timing after the route mixes the old extraction with placement estimates for new nets, and read hold -22.0 ps at FF, so it decides nothing. Sign-off's run on the routed ECO gives the figures.
+
+The first run that routed clean was lost: its script had been edited while it ran, which changed the stage's digest, and the next make removed the result and routed it again. The run here is that second route, with the same inputs and thread count and the same pass counts.
