@@ -11,15 +11,16 @@ test:
 # PICTURES
 # A placed or routed database of a level drawn as a PNG, for runs/ and the README.
 PICTURE_STAGE ?= 3_place
+PICTURE_VARIANT ?= base
 PICTURE_WIDTH ?= 600
 
 .PHONY: slice-picture top-picture
 slice-picture top-picture: %-picture:
 	mkdir -p $(BUILD)/pictures
-	LAYOUT_ODB=$($*_results)/$(PICTURE_STAGE).odb LAYOUT_BOXES=$(BUILD)/pictures/$*_$(PICTURE_STAGE).boxes \
-	  openroad -exit -no_init scripts/layout_boxes.tcl
-	$${PYTHON_EXE:-/opt/eda/bin/python3} scripts/layout_picture.py $(BUILD)/pictures/$*_$(PICTURE_STAGE).boxes \
-	  $(BUILD)/pictures/$*_$(PICTURE_STAGE).png $(PICTURE_WIDTH)
+	LAYOUT_ODB=$($*_work)/results/asap7/mre_$*/$(PICTURE_VARIANT)/$(PICTURE_STAGE).odb \
+	  LAYOUT_BOXES=$(BUILD)/pictures/$*_$(PICTURE_VARIANT)_$(PICTURE_STAGE).boxes openroad -exit -no_init scripts/layout_boxes.tcl
+	$${PYTHON_EXE:-/opt/eda/bin/python3} scripts/layout_picture.py $(BUILD)/pictures/$*_$(PICTURE_VARIANT)_$(PICTURE_STAGE).boxes \
+	  $(BUILD)/pictures/$*_$(PICTURE_VARIANT)_$(PICTURE_STAGE).png $(PICTURE_WIDTH)
 
 # The static drop on the top's own cells, from sign-off's voltage file of
 # one rail, binned at 2 um in steps of 0.5% of the typical corner's 0.7 V.

@@ -7,7 +7,7 @@ The edits are those of r10: three clock leaves split (65, 81 and 53, at 64.7, 63
 
     eco_route: 164 cells added (BUFx2_ASAP7_75t_L 130 BUFx4_ASAP7_75t_L 11 BUFx24_ASAP7_75t_L 4 BUFx6f_ASAP7_75t_L 5 BUFx12_ASAP7_75t_L 7 BUFx12f_ASAP7_75t_L 3 BUFx10_ASAP7_75t_L 3 BUFx16f_ASAP7_75t_L 1), 0 resized
 
-The global route had no overflow (M2 41.7%, M3 44.2%, M4 23.4%, M5 18.1% of tracks), and the detailed route ended clean in 1 h 32 min::
+The global route had no overflow (M2 41.7%, M3 44.2%, M4 23.4%, M5 18.1% of tracks), and the detailed route ended clean, in 2 h 6 min beside the top's runs (1 h 32 min the first time, see below)::
 
     [INFO DRT-0199]   Number of violations = 14797.
     [INFO DRT-0199]   Number of violations = 2266.
@@ -20,3 +20,5 @@ The global route had no overflow (M2 41.7%, M3 44.2%, M4 23.4%, M5 18.1% of trac
 The script's own timing after the route mixes the old extraction with placement estimates for new nets, and read hold -22.0 ps at FF, so it decides nothing. Sign-off's run on the routed ECO gives the figures.
 
 The first run that routed clean was lost: its script had been edited while it ran, which changed the stage's digest, and the next make removed the result and routed it again. The run here is that second route, with the same inputs and thread count and the same pass counts.
+
+``runs/slice_eco_route.png`` (``make slice-picture PICTURE_VARIANT=eco_route PICTURE_STAGE=6_final``) shows the routed ECO. The placement is that of r04 with the 164 cells added.

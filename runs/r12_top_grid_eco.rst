@@ -43,6 +43,13 @@ The cells' figures come from ``make ir-cells``, which reads sign-off's voltage f
 
 ``runs/top_drop_vss.png`` (``make drop-picture``) shows the VSS drop on the top's cells in steps of 0.5% of 0.7 V. Every bin of the centre column and the channels is under 1.5%; the slices are left blank.
 
+Flat timing (``make flat-timing``) on sign-off's netlists and parasitics of this top and of the routed slice of r06 read as in r08::
+
+    mode     setup SS     TNS SS    hold FF     TNS FF    hold SS  worst across a slice boundary: setup SS; hold FF
+    func         -7.1     -387.0      -35.4    -3140.9      -70.1  194.2 u_slice2>u_slice3; -11.5 u_slice0>top
+
+The grid ECO leaves the top's netlist byte for byte as in r08 (``cmp``), so the scan shift and reset simulations of r08 stand for it.
+
 The routing ECO that failed
 ---------------------------
 

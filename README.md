@@ -38,7 +38,7 @@ The RTL is frozen at commit 8ed4a5a, the last commit that changed `rtl/`. The cl
 - The top's clock slew at TT reaches 134 ps against 60 on 23 register clock pins, worst in the delay line, where one leaf (`clknet_leaf_88_clk_regs`) also carries three list banks' clock pins, since `flow/tcl/clock.tcl` hangs each memory on its nearest leaf. One port register, `u_lane0/req_length[0]`, is clocked 60.5 ps before the mean at SS against 55.6 allowed. The routing ECO splits that leaf and three others and delays lane 0's gated clock, and has not routed (runs/r12).
 - Sign-off draws each hardened slice's power at one node, which reads 3.50% and 3.38% against the top's 2.5% share, while the top's own cells read 0.86% and 1.12% (runs/r12). This stands as a `tool:` row, and `make ir-cells` stands in for the top's cells.
 - Sign-off's equivalence and RTL checks count the slices' `scan_in` pins, which the scan chains rewire, as 32 differing macro inputs, since `[[inserted]]` takes only the top's own ports; the RTL check also leaves 244 registers undecided, with those pins as the only differences it lists. Both stand as `tool:` rows in `signoff/pending`, and the whole run of r12 read the same. The scan shift simulation of the final netlists shows those pins on the chains. A chain order with the top's segments after the slices' chains would leave those pins as the RTL has them, but it changes the plan's scan order.
-- Flat timing across both levels on the final netlists reads setup -7.1 ps inside each slice, since it reads the slice before its threshold-swap ECO, and hold -11.6 ps at FF on the slice-to-top paths; its port paths, which it times without the port budgets, read down to -70.6 ps (runs/r08).
+- Flat timing across both levels, on the top of r12 with the slice that it integrates, reads setup -7.1 ps inside each slice, since that slice is the one before its threshold-swap ECO, and hold -11.5 ps at FF on the slice-to-top paths; its port paths, which it times without the port budgets, read down to -70.1 ps (runs/r12).
 - The top's register latencies spread from 297 to 682 ps. The lockup latches take that skew off the scan links, but functional paths between gated branches still carry it.
 - The top's bench catches mutants at the bar and no more (26 of 30 and 14 of 20). The slice's survivors (2 of 30, 4 of 20) sit in the age ring's epoch read, the time step at T[13], the age of the last write, and read enables whose extra reads no output shows. Each is listed in the mutants report of `make test`.
 - The slice's assertions now wait for four cycles of reset in a row, and the slice maps to a different, equivalent netlist from this RTL than the one that is routed. The routed slice keeps its older netlist, which sign-off's rtl check compares with the current RTL.
