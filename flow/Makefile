@@ -216,19 +216,19 @@ $(top_views)/mre_top.lef: $(top_views)/mre_top_slow.lib
 
 # HAND-OFF
 # GDS, abstract, Liberty by corner, netlist, parasitics and constraints of
-# each level, from its last ECO: the slice's routing ECO and the top's grid
-# ECO. The top, its ECOs included, integrates the routed slice before the
-# slice's ECOs.
+# each level, from its last ECO that is handed off: the slice's
+# threshold-swap ECO and the top's grid ECO. The top, its ECOs included,
+# integrates the routed slice before the slice's ECOs.
 handoff := $(BUILD)/handoff
 
 .PHONY: handoff
 handoff:
 	$(MAKE) slice-gds
-	$(MAKE) SLICE_STAGE=6_final slice-views slice-eco-route slice-final-views
+	$(MAKE) SLICE_STAGE=6_final slice-views slice-eco slice-final-views
 	$(MAKE) SLICE_STAGE=6_final top-eco-grid $(top_view_files)
 	rm -rf $(handoff)
 	mkdir -p $(handoff)/mre_slice $(handoff)/mre_top
-	cp $(slice_eco_route)/6_final.gds $(slice_eco_route)/6_final.v $(slice_eco_route)/6_final.spef $(handoff)/mre_slice/
+	cp $(slice_eco)/6_final.gds $(slice_eco)/6_final.v $(slice_eco)/6_final.spef $(handoff)/mre_slice/
 	cp $(slice_final_view_files) constraints/mre_slice*.sdc $(handoff)/mre_slice/
 	cp $(top_eco_grid)/6_final.gds $(top_eco_grid)/6_final.v $(top_eco_grid)/6_final.spef $(handoff)/mre_top/
 	cp $(top_view_files) constraints/mre_top*.sdc $(handoff)/mre_top/

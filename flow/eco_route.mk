@@ -58,15 +58,15 @@ endef
 $(eval $(call eco_route,slice,$(slice_eco)/6_final.odb,signoff/mre_slice.toml -D variant=eco,all,$(ECO_HOLD_MARGIN),,8,))
 
 # FINAL SLICE VIEWS
-# Views of the slice after its routing ECO, one corner a tool run, for its
-# hand-off.
-slice_final_views := $(slice_work)/views/eco_route
+# Views of the slice after its threshold-swap ECO, one corner a tool run,
+# for its hand-off. The routing ECO is not handed off (runs/r11).
+slice_final_views := $(slice_work)/views/eco
 slice_final_view_files := $(addprefix $(slice_final_views)/,mre_slice.lef mre_slice_slow.lib mre_slice_fast.lib \
   mre_slice_typical.lib)
 
-$(slice_final_views)/mre_slice_%.lib: $(slice_eco_route)/6_final.gds flow/tcl/abstract.tcl
+$(slice_final_views)/mre_slice_%.lib: $(slice_eco)/6_final.gds flow/tcl/abstract.tcl
 	@mkdir -p $(slice_final_views)
-	+$(call orfs,slice) FLOW_VARIANT=eco_route CORNERS=$* VIEW_SOURCE=6_final VIEW_DIR=$(slice_final_views) \
+	+$(call orfs,slice) FLOW_VARIANT=eco CORNERS=$* VIEW_SOURCE=6_final VIEW_DIR=$(slice_final_views) \
 	  RUN_SCRIPT=$(MRE_ROOT)/flow/tcl/abstract.tcl RUN_LOG_NAME_STEM=abstract_$* run
 
 $(slice_final_views)/mre_slice.lef: $(slice_final_views)/mre_slice_slow.lib
@@ -85,8 +85,8 @@ $(top_work)/stamps/eco_grid: FORCE
 	$(call digest,cat flow/tcl/eco_grid.tcl flow/tcl/pdn_top.tcl; echo $(TOP_CHIP_GRID_PITCH))
 
 # The top integrates the routed slice, through its views and GDS, as its
-# own flow and its routing ECO do. The slice after its routing ECO has not
-# yet been integrated.
+# own flow and its routing ECO do. The slice after its threshold-swap ECO
+# has not yet been integrated.
 top_final_orfs = $(call orfs,top) FLOW_VARIANT=eco_grid
 
 $(top_eco_grid)/6_final.gds: $(top_results)/6_final.gds $(top_work)/stamps/eco_grid $(slice_view_files)

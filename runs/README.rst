@@ -24,7 +24,7 @@ r09   top, on the frozen       global route  +1.3 ps      0          met (flow) 
       outline                                                                                     88,267 um2
 r10   slice, routing ECO       routing,      --           --         --          --        --     164 cells added,         817b289
       of r06                   stopped                                                            not routed
-r11   slice, routing ECO       GDS           --           --         --          0         0      164 cells added,         4ae6274
+r11   slice, routing ECO       GDS           -43.8 ps     --         -48.8 ps    0         0      164 cells added,         4ae6274
       of r06, all nets                                                                            every net routed again
 r12   top, grid ECO of r08     GDS           +22.4 ps     0          -15.2 ps    0         0      262.8 x 351.27 um,       4ae6274
                                                                                                   41,418 cells

@@ -9,7 +9,7 @@ FIGURES_STAGE ?= 6_final
 BENCH_LOG ?= build/signoff/mre_top/bench/run.test=workload.log
 
 # The final databases are those of each level's last ECO.
-final_variant_slice := eco_route
+final_variant_slice := eco
 final_variant_top := eco_grid
 measure_results = build/flow_$(1)/results/asap7/mre_$(1)/$(if $(filter 6_final,$(FIGURES_STAGE)),$(final_variant_$(1)),base)
 measure_flow_home = $(or $(FLOW_HOME),/opt/orfs/flow)

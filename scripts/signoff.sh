@@ -15,7 +15,7 @@ step() {
   echo "$? $((SECONDS - start))" >"$out/status/$name"
 }
 
-slice_final=build/flow_slice/results/asap7/mre_slice/eco_route/6_final
+slice_final=build/flow_slice/results/asap7/mre_slice/eco/6_final
 top_final=build/flow_top/results/asap7/mre_top/eco_grid/6_final
 
 # LAYOUT

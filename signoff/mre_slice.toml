@@ -1,11 +1,11 @@
 include = "signoff/mre_slice.limits.toml"
 design = "designs/mre_slice.json"
 
-# The hand-off is the slice after its routing ECO (make slice-eco-route).
-# -D variant=base judges the routed slice, and -D variant=eco its
-# threshold-swap ECO.
+# The hand-off is the slice after its threshold-swap ECO (make slice-eco).
+# -D variant=base judges the routed slice, and -D variant=eco_route its
+# routing ECO, which sign-off found worse (runs/r11).
 [vars]
-variant = "eco_route"
+variant = "eco"
 
 [files]
 synth = "build/flow_slice/results/asap7/mre_slice/base/1_2_yosys.v"

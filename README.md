@@ -2,7 +2,7 @@
 
 Oarlock-MRE is the downstream multicast replication and policing engine of a cable head-end ASIC, built on ASAP7 for 900 MHz. It accepts one packet descriptor a cycle, shapes the traffic classes against their guaranteed shares, walks each session group's fan-out list one 64-bit word a cycle, polices every copy against its service flow's two buckets and its subscriber's bucket, and sends the surviving copies to the queue manager on four enqueue ports. The design is a top (`mre_top`) holding four hardened policing slices (`mre_slice`) and 34 SRAM macros.
 
-**The design is not signed off.** Both levels are routed to GDS with no routing violations. The slice has had a whole `signoff run` and a second on its threshold-swap ECO (run r06); its routing ECO now routes clean (run r11). The top was routed against the routed slice's views (run r08), its chip grid was built again at a finer pitch by a scripted ECO, and a whole `signoff run --record` was made on the result (run r12). The misses of both levels are listed below and in `signoff/pending`. No level has a SIGNOFF PASS.
+**The design is not signed off.** Both levels are routed to GDS with no routing violations. The slice has had a whole `signoff run` and a second on its threshold-swap ECO (run r06); its routing ECO routed clean but read worse in sign-off, so the threshold-swap ECO stays the slice's hand-off (run r11). The top was routed against the routed slice's views (run r08), its chip grid was built again at a finer pitch by a scripted ECO, and a whole `signoff run --record` was made on the result (run r12). The misses of both levels are listed below and in `signoff/pending`. No level has a SIGNOFF PASS.
 
 ![The routed slice: flow and subscriber banks in two columns on the west, the update loop in the centre, the age rings to the east](runs/slice_route.png)
 
@@ -43,7 +43,7 @@ The RTL is frozen at commit 8ed4a5a, the last commit that changed `rtl/`. The cl
 - The top's bench catches mutants at the bar and no more (26 of 30 and 14 of 20). The slice's survivors (2 of 30, 4 of 20) sit in the age ring's epoch read, the time step at T[13], the age of the last write, and read enables whose extra reads no output shows. Each is listed in the mutants report of `make test`.
 - The slice's assertions now wait for four cycles of reset in a row, and the slice maps to a different, equivalent netlist from this RTL than the one that is routed. The routed slice keeps its older netlist, which sign-off's rtl check compares with the current RTL.
 - The age rings shift all of their 4,108 flip-flops in every cycle, which costs clock power in every slice (the routed slice reads 60.9 mW in sign-off's power check, runs/r06).
-- The slice's hold, slew and clock slew misses need a routing ECO. `make slice-eco-route` adds 164 cells and routes every signal net again, with no violation (runs/r11). The top does not yet integrate that slice, and its whole sign-off run is in runs/r11.
+- The slice's hold, slew and clock slew misses need a routing ECO. `make slice-eco-route` adds 164 cells and routes every net again with no violation, but sign-off then read setup -43.8 ps, hold -48.8 ps at FF on 194 endpoints and 50 slew misses, worse than before the ECO; its new global route took the clock nets too (runs/r11). The hand-off slice is the threshold-swap ECO, which the top does not yet integrate either: the top holds the routed slice of r04.
 - The slice's static drop is 0.60% against its 0.5% share, with the grid fed from its 48 M5 pin shapes (runs/r06).
 - The design is larger than the plan's 111,000 cells at the lowest allowed `NUM_CLASSES`: 53% more synthesized (runs/r01), and 83% more once placed with taps, clock buffers and hold buffers. The die is 262.8 x 351.3 um against the plan's 226 x 290 um.
 - `make signoff` has not been run end to end from a clean checkout; its steps were run one by one here. The slice's detailed route alone takes about three hours on four threads, and the top's about two and a half on ten.
@@ -85,7 +85,7 @@ Other targets:
 |---|---|
 | `make slice-place`, `slice-cts`, `slice-global-route`, `slice-route`, `slice-final`, `slice-gds` and the same for `top-` | each stage saves its database under `build/`, and a stage is redone when the content of its inputs changes |
 | `make SLICE_STAGE=6_final slice-views` | the slice's LEF and Liberty by corner, one corner per tool run |
-| `make slice-eco`, `slice-eco-route`, `slice-final-views` | the slice's threshold-swap ECO, then its routing ECO for hold, slew and clock slew, each from sign-off's extraction of the stage before, and the views of the last |
+| `make slice-eco`, `slice-eco-route`, `slice-final-views` | the slice's threshold-swap ECO, its routing ECO for hold, slew and clock slew (not handed off, runs/r11), each from sign-off's extraction of the stage before, and the threshold-swap ECO's views |
 | `make SLICE_STAGE=6_final top-eco-grid`, `top-eco-route` | the top's chip grid built again at 6.25 um a rail, then its routing ECO for hold, clock slew and port skew on that database |
 | `make ir-cells`, `drop-picture` | the static drop on the top's own cells from sign-off's voltage files, as a check against 2.5% and as a picture |
 | `make bump-sources` | the top's supply points under the bump plan's pads, for the `[power]` section of `signoff/mre_top.toml` |
