@@ -11,8 +11,8 @@ mre_slice,excepted_endpoints,0
 mre_slice,exceptions,2
 mre_slice,hold_slack_ns,-0.00327
 mre_slice,period_ns,1.111
-mre_slice,power_mw,60.8813
-mre_slice,setup_slack_ns,-0.007089
+mre_slice,power_mw,60.8888
+mre_slice,setup_slack_ns,0.015372
 mre_slice,synth_cells,34827
 mre_slice,timed_endpoints,30302
 mre_slice,wire_length_um,271837

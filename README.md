@@ -2,7 +2,7 @@
 
 Oarlock-MRE is the downstream multicast replication and policing engine of a cable head-end ASIC, built on ASAP7 for 900 MHz. It accepts one packet descriptor a cycle, shapes the traffic classes against their guaranteed shares, walks each session group's fan-out list one 64-bit word a cycle, polices every copy against its service flow's two buckets and its subscriber's bucket, and sends the surviving copies to the queue manager on four enqueue ports. The design is a top (`mre_top`) holding four hardened policing slices (`mre_slice`) and 34 SRAM macros.
 
-**The design is not signed off.** Both levels are routed to GDS with no routing violations. The slice has had a whole `signoff run` and a second on its threshold-swap ECO (run r06); its routing ECO routed clean but read worse in sign-off, so the threshold-swap ECO stays the slice's hand-off (run r11). The top was routed against the routed slice's views (run r08), its chip grid was built again at a finer pitch by a scripted ECO, and a whole `signoff run --record` was made on the result (run r12). The misses of both levels are listed below and in `signoff/pending`. No level has a SIGNOFF PASS.
+**The design is not signed off.** Both levels are routed to GDS with no routing violations. The slice's threshold-swap ECO is its hand-off: its whole `signoff run --record` on the current RTL says OPEN, with hold, slew, clock slew and static drop on the pending list (run r13). Its routing ECO routed clean but read worse in sign-off (run r11). The top was routed against the routed slice's views (run r08), its chip grid was built again at a finer pitch by a scripted ECO, and a whole `signoff run --record` was made on the result (run r12). The misses of both levels are listed below and in `signoff/pending`. No level has a SIGNOFF PASS.
 
 ![The routed slice: flow and subscriber banks in two columns on the west, the update loop in the centre, the age rings to the east](runs/slice_route.png)
 
@@ -24,7 +24,7 @@ Oarlock-MRE is the downstream multicast replication and policing engine of a cab
 | layers | slice M1-M5, top to M7, M8-M9 grid only | set in the flow and held by `scripts/check_floorplan.tcl` | runs/r03 |
 | coverage | 90% of lines and branches | 100% of lines and branches at the slice, 99.5% and 99.4% at the top | `make test`, 7890ad0 |
 | mutants | 26 of 30, 14 of 20 in control logic | top 26 and 14, slice 28 and 16 | `make test`, 7890ad0 |
-| sign-off | SIGNOFF PASS at both levels | slice: one whole run and a second on its ECO, neither a pass; open misses are hold (-3.3 ps), data and clock slew and static drop (0.60%); top: one whole run with `--record` (23 checks pass, drc among them); open misses are hold (-15.2 ps), clock slew and one port register's skew, the slices' rewired scan_in pins in equiv and rtl, and levels; the drop stands as a `tool:` row | runs/r06, runs/r12 |
+| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF OPEN in a whole run with `--record` on its threshold-swap ECO (23 checks pass); open misses are hold (-3.3 ps), data and clock slew and static drop (0.60%); top: one whole run with `--record` (23 checks pass, drc among them); open misses are hold (-15.2 ps), clock slew and one port register's skew, the slices' rewired scan_in pins in equiv and rtl, and levels; the drop stands as a `tool:` row | runs/r13, runs/r12 |
 
 Open items with their figures are listed in `signoff/pending`.
 
@@ -41,7 +41,7 @@ The RTL is frozen at commit 8ed4a5a, the last commit that changed `rtl/`. The cl
 - Flat timing across both levels, on the top of r12 with the slice that it integrates, reads setup -7.1 ps inside each slice, since that slice is the one before its threshold-swap ECO, and hold -11.5 ps at FF on the slice-to-top paths; its port paths, which it times without the port budgets, read down to -70.1 ps (runs/r12).
 - The top's register latencies spread from 297 to 682 ps. The lockup latches take that skew off the scan links, but functional paths between gated branches still carry it.
 - The top's bench catches mutants at the bar and no more (26 of 30 and 14 of 20). The slice's survivors (2 of 30, 4 of 20) sit in the age ring's epoch read, the time step at T[13], the age of the last write, and read enables whose extra reads no output shows. Each is listed in the mutants report of `make test`.
-- The slice's assertions now wait for four cycles of reset in a row, and the slice maps to a different, equivalent netlist from this RTL than the one that is routed. The routed slice keeps its older netlist, which sign-off's rtl check compares with the current RTL.
+- The slice's assertions now wait for four cycles of reset in a row, and the slice maps to a different, equivalent netlist from this RTL than the one that is routed. The routed slice keeps its older netlist, which sign-off's rtl and equiv checks find equivalent to the current RTL (runs/r13).
 - The age rings shift all of their 4,108 flip-flops in every cycle, which costs clock power in every slice (the routed slice reads 60.9 mW in sign-off's power check, runs/r06).
 - The slice's hold, slew and clock slew misses need a routing ECO. `make slice-eco-route` adds 164 cells and routes every net again with no violation, but sign-off then read setup -43.8 ps, hold -48.8 ps at FF on 194 endpoints and 50 slew misses, worse than before the ECO; its new global route took the clock nets too (runs/r11). The hand-off slice is the threshold-swap ECO, which the top does not yet integrate either: the top holds the routed slice of r04.
 - The slice's static drop is 0.60% against its 0.5% share, with the grid fed from its 48 M5 pin shapes (runs/r06).
