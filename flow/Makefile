@@ -202,35 +202,34 @@ $(slice_views)/mre_slice.lef: $(slice_views)/mre_slice_slow.lib
 slice-views: $(slice_view_files)
 
 # TOP VIEWS
-# From the top's last ECO, for chip integration.
-top_views := $(top_work)/views/eco_grid
+# From the top's hand-off, for chip integration.
+top_views := $(top_work)/views/$(TOP_HANDOFF)
 top_view_files := $(top_views)/mre_top.lef $(top_views)/mre_top_slow.lib $(top_views)/mre_top_fast.lib \
   $(top_views)/mre_top_typical.lib
 
-$(top_views)/mre_top_%.lib: $(top_eco_grid)/6_final.gds flow/tcl/abstract.tcl
+$(top_views)/mre_top_%.lib: $(top_final)/6_final.gds flow/tcl/abstract.tcl
 	@mkdir -p $(top_views)
-	+$(top_final_orfs) CORNERS=$* VIEW_SOURCE=6_final VIEW_DIR=$(top_views) \
+	+$(call orfs,top) FLOW_VARIANT=$(TOP_HANDOFF) SLICE_VIEWS=$(top_slice_views_$(TOP_HANDOFF)) \
+	  SLICE_GDS=$(top_slice_gds_$(TOP_HANDOFF)) CORNERS=$* VIEW_SOURCE=6_final VIEW_DIR=$(top_views) \
 	  RUN_SCRIPT=$(MRE_ROOT)/flow/tcl/abstract.tcl RUN_LOG_NAME_STEM=abstract_$* run
 
 $(top_views)/mre_top.lef: $(top_views)/mre_top_slow.lib
 
 # HAND-OFF
 # GDS, abstract, Liberty by corner, netlist, parasitics and constraints of
-# each level, from its last ECO that is handed off: the slice's
-# threshold-swap ECO and the top's grid ECO. The top, its ECOs included,
-# integrates the routed slice before the slice's ECOs.
+# each level's hand-off variant (SLICE_HANDOFF, TOP_HANDOFF).
 handoff := $(BUILD)/handoff
 
 .PHONY: handoff
 handoff:
 	$(MAKE) slice-gds
-	$(MAKE) SLICE_STAGE=6_final slice-views slice-eco slice-final-views
-	$(MAKE) SLICE_STAGE=6_final top-eco-grid $(top_view_files)
+	$(MAKE) SLICE_STAGE=6_final slice-views slice-final-views
+	$(MAKE) SLICE_STAGE=6_final $(top_final)/6_final.gds $(top_view_files)
 	rm -rf $(handoff)
 	mkdir -p $(handoff)/mre_slice $(handoff)/mre_top
-	cp $(slice_eco)/6_final.gds $(slice_eco)/6_final.v $(slice_eco)/6_final.spef $(handoff)/mre_slice/
+	cp $(slice_final)/6_final.gds $(slice_final)/6_final.v $(slice_final)/6_final.spef $(handoff)/mre_slice/
 	cp $(slice_final_view_files) constraints/mre_slice*.sdc $(handoff)/mre_slice/
-	cp $(top_eco_grid)/6_final.gds $(top_eco_grid)/6_final.v $(top_eco_grid)/6_final.spef $(handoff)/mre_top/
+	cp $(top_final)/6_final.gds $(top_final)/6_final.v $(top_final)/6_final.spef $(handoff)/mre_top/
 	cp $(top_view_files) constraints/mre_top*.sdc $(handoff)/mre_top/
 	ls -l $(handoff)/*
 
@@ -239,7 +238,7 @@ handoff:
 # the project's own checks. This runs outside CI.
 .PHONY: signoff
 signoff:
-	bash scripts/signoff.sh
+	SLICE_HANDOFF=$(SLICE_HANDOFF) TOP_HANDOFF=$(TOP_HANDOFF) bash scripts/signoff.sh
 
 # CHECKS
 .PHONY: cell-count check-macros

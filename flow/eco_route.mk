@@ -20,7 +20,8 @@ ECO_ROUTE_HALO ?= 0.5
 ECO_CLOCK_DELAY_BUFFER ?= BUFx4_ASAP7_75t_L
 
 # level, source database, sign-off configuration and its -D options, scope,
-# hold margin, clock nets to delay, threads
+# hold margin, clock nets to delay, threads, further prerequisites, and the
+# flow's variables for the views that the level integrates
 define eco_route
 $(1)_eco_route := $($(1)_work)/results/asap7/mre_$(1)/eco_route
 $(1)_eco_spef_dir := $(BUILD)/signoff/mre_$(1)_eco_spef/parasitics
@@ -31,7 +32,7 @@ $$($(1)_eco_spefs) &: $(2)
 	signoff run $(3) --only parasitics --out $$(dir $$($(1)_eco_spef_dir))
 
 $($(1)_work)/stamps/eco_route: FORCE
-	$$(call digest,cat flow/tcl/eco_route.tcl; echo $(ECO_SLEW_MARGIN) $(ECO_SLEW_BUFFER) $(5) $(ECO_SETUP_FLOOR) $(ECO_CLOCK_SLEW) $(ECO_ROUTE_HALO) $(4) '$(6)' $(ECO_CLOCK_DELAY_BUFFER) $(7))
+	$$(call digest,cat flow/tcl/eco_route.tcl; echo $(ECO_SLEW_MARGIN) $(ECO_SLEW_BUFFER) $(5) $(ECO_SETUP_FLOOR) $(ECO_CLOCK_SLEW) $(ECO_ROUTE_HALO) $(4) '$(6)' $(ECO_CLOCK_DELAY_BUFFER) $(7) '$(9)')
 
 $$($(1)_eco_route)/6_final.gds: $(2) $$($(1)_eco_spefs) $($(1)_work)/stamps/eco_route $(8)
 	rm -rf $$($(1)_eco_route) $($(1)_work)/logs/asap7/mre_$(1)/eco_route $($(1)_work)/reports/asap7/mre_$(1)/eco_route $$($(1)_eco_retry)
@@ -42,11 +43,11 @@ $$($(1)_eco_route)/6_final.gds: $(2) $$($(1)_eco_spefs) $($(1)_work)/stamps/eco_
 	    ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SLEW_BUFFER=$(ECO_SLEW_BUFFER) ECO_HOLD_MARGIN=$(5) \
 	    ECO_SETUP_FLOOR=$(ECO_SETUP_FLOOR) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_ROUTE_HALO=$(ECO_ROUTE_HALO) \
 	    ECO_ROUTE_SCOPE=$(4) ECO_CLOCK_DELAY='$(6)' ECO_CLOCK_DELAY_BUFFER=$(ECO_CLOCK_DELAY_BUFFER) NUM_CORES=$(7) \
-	    RUN_SCRIPT=$(MRE_ROOT)/flow/tcl/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route_$$$$attempt run && break; \
+	    RUN_SCRIPT=$(MRE_ROOT)/flow/tcl/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route_$$$$attempt $(9) run && break; \
 	  test $$$$(cat $$($(1)_eco_retry) 2>/dev/null | wc -l) -gt $$$$listed || exit 1; \
 	  test $$$$attempt -lt $(ECO_ATTEMPTS) || exit 1; \
 	done
-	+$$(call orfs,$(1)) FLOW_VARIANT=eco_route do-6_report do-gds
+	+$$(call orfs,$(1)) FLOW_VARIANT=eco_route $(9) do-6_report do-gds
 
 .PHONY: $(1)-eco-route
 $(1)-eco-route: $$($(1)_eco_route)/6_final.gds
@@ -54,22 +55,35 @@ endef
 
 # The slice's ECO starts from its threshold-swap ECO. Routing only the
 # changed nets and their neighbours stopped with DRT-1231 on older nets
-# (runs/r10), so every signal net of the slice is routed again.
-$(eval $(call eco_route,slice,$(slice_eco)/6_final.odb,signoff/mre_slice.toml -D variant=eco,all,$(ECO_HOLD_MARGIN),,8,))
+# (runs/r10), and routing every net from a new global route moved the clock
+# wires and read worse (runs/r11). So every signal net but the clock tree's
+# is routed again along the global route that the database keeps.
+$(eval $(call eco_route,slice,$(slice_eco)/6_final.odb,signoff/mre_slice.toml -D variant=eco,guides,$(ECO_HOLD_MARGIN),,5,))
 
-# FINAL SLICE VIEWS
-# Views of the slice after its threshold-swap ECO, one corner a tool run,
-# for its hand-off. The routing ECO is not handed off (runs/r11).
-slice_final_views := $(slice_work)/views/eco
-slice_final_view_files := $(addprefix $(slice_final_views)/,mre_slice.lef mre_slice_slow.lib mre_slice_fast.lib \
-  mre_slice_typical.lib)
+# SLICE ECO VIEWS
+# Views of a slice ECO, one corner a tool run: the threshold-swap ECO's,
+# with which the top's routing ECO is timed, and the routing ECO's.
+define slice_eco_views
+$(slice_work)/views/$(1)/mre_slice_%.lib: $(slice_work)/results/asap7/mre_slice/$(1)/6_final.gds flow/tcl/abstract.tcl
+	@mkdir -p $(slice_work)/views/$(1)
+	+$$(call orfs,slice) FLOW_VARIANT=$(1) CORNERS=$$* VIEW_SOURCE=6_final VIEW_DIR=$(slice_work)/views/$(1) \
+	  RUN_SCRIPT=$(MRE_ROOT)/flow/tcl/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$* run
 
-$(slice_final_views)/mre_slice_%.lib: $(slice_eco)/6_final.gds flow/tcl/abstract.tcl
-	@mkdir -p $(slice_final_views)
-	+$(call orfs,slice) FLOW_VARIANT=eco CORNERS=$* VIEW_SOURCE=6_final VIEW_DIR=$(slice_final_views) \
-	  RUN_SCRIPT=$(MRE_ROOT)/flow/tcl/abstract.tcl RUN_LOG_NAME_STEM=abstract_$* run
+$(slice_work)/views/$(1)/mre_slice.lef: $(slice_work)/views/$(1)/mre_slice_slow.lib
+endef
+$(foreach variant,eco eco_route,$(eval $(call slice_eco_views,$(variant))))
+slice_view_names := mre_slice.lef mre_slice_slow.lib mre_slice_fast.lib mre_slice_typical.lib
+slice_eco_views := $(slice_work)/views/eco
+slice_eco_view_files := $(addprefix $(slice_eco_views)/,$(slice_view_names))
 
-$(slice_final_views)/mre_slice.lef: $(slice_final_views)/mre_slice_slow.lib
+# SLICE HAND-OFF
+# The slice's hand-off is the flow variant named here: its routing ECO,
+# which met setup and clock slew in sign-off, with one hold miss and 26
+# slew misses left (runs/r14).
+SLICE_HANDOFF ?= eco_route
+slice_final := $(slice_work)/results/asap7/mre_slice/$(SLICE_HANDOFF)
+slice_final_views := $(slice_work)/views/$(SLICE_HANDOFF)
+slice_final_view_files := $(addprefix $(slice_final_views)/,$(slice_view_names))
 
 .PHONY: slice-final-views
 slice-final-views: $(slice_final_view_files)
@@ -98,10 +112,45 @@ $(top_eco_grid)/6_final.gds: $(top_results)/6_final.gds $(top_work)/stamps/eco_g
 .PHONY: top-eco-grid
 top-eco-grid: $(top_eco_grid)/6_final.gds
 
-# The top's hold misses lie on paths out of the slices, timed against the
-# routed slice's views. Lane 0's gated clock is delayed, since its port
-# registers come 61.4 ps before the mean at SS against the 55.6 ps that
-# sign-off allows (runs/r08).
+# The top's hold misses lie on paths out of the slices. The ECO times and
+# merges the slice's hand-off, its threshold-swap ECO, whose abstract is the
+# routed slice's, so that the top's database needs no change for it. Lane
+# 0's gated clock is delayed, since its port registers come 61.4 ps before
+# the mean at SS against the 55.6 ps that sign-off allows (runs/r08).
 TOP_ECO_HOLD_MARGIN ?= 8
 TOP_ECO_CLOCK_DELAY ?= u_lane0/gated_clk
-$(eval $(call eco_route,top,$(top_eco_grid)/6_final.odb,signoff/mre_top.toml -D top_variant=eco_grid -D slice_stage=6_final -D slice_variant=base,changed,$(TOP_ECO_HOLD_MARGIN),$(TOP_ECO_CLOCK_DELAY),7,$(slice_view_files) $(top_eco_grid)/6_final.gds))
+top_eco_route_cores := 10
+$(eval $(call eco_route,top,$(top_eco_grid)/6_final.odb,signoff/mre_top.toml -D top_variant=eco_grid -D slice_stage=eco -D slice_variant=eco,guides,$(TOP_ECO_HOLD_MARGIN),$(TOP_ECO_CLOCK_DELAY),$(top_eco_route_cores),$(slice_eco_view_files) $(top_eco_grid)/6_final.gds,SLICE_VIEWS=$(slice_eco_views) SLICE_GDS=$(slice_eco)/6_final.gds))
+
+# TOP INTEGRATION
+# The top's routing ECO is timed with the slice's threshold-swap ECO. Both
+# slice ECOs keep the routed slice's abstract, so the top's routed
+# database stands for the slice's hand-off when the hand-off's pins are
+# drawn as before and its obstructions lie inside the older ones
+# (scripts/lef_within.py; the refilled rows move only the implant layers'
+# obstructions). The final variant merges the hand-off's GDS, and its
+# report times it with the hand-off's views.
+top_integrated := $(top_work)/results/asap7/mre_top/final
+
+$(top_integrated)/6_final.gds: $(top_eco_route)/6_final.gds $(slice_eco_view_files) $(slice_final_view_files) $(slice_final)/6_final.gds
+	/usr/bin/python3 scripts/lef_within.py $(slice_eco_views)/mre_slice.lef $(slice_final_views)/mre_slice.lef
+	rm -rf $(top_integrated) $(top_work)/logs/asap7/mre_top/final $(top_work)/reports/asap7/mre_top/final
+	mkdir -p $(top_integrated)
+	cp $(top_eco_route)/6_1_fill.odb $(top_eco_route)/6_1_fill.sdc $(top_eco_route)/6_final.sdc $(top_integrated)/
+	+$(call orfs,top) FLOW_VARIANT=final SLICE_VIEWS=$(slice_final_views) SLICE_GDS=$(slice_final)/6_final.gds \
+	  do-6_report do-gds
+
+.PHONY: top-integrate
+top-integrate: $(top_integrated)/6_final.gds
+
+# TOP HAND-OFF
+# The top's hand-off is the flow variant named here. Each variant
+# integrates one slice, through its views and its GDS.
+TOP_HANDOFF ?= final
+top_final := $(top_work)/results/asap7/mre_top/$(TOP_HANDOFF)
+top_slice_views_eco_grid := $(slice_work)/views/6_final
+top_slice_gds_eco_grid := $(slice_results)/6_final.gds
+top_slice_views_eco_route := $(slice_eco_views)
+top_slice_gds_eco_route := $(slice_eco)/6_final.gds
+top_slice_views_final := $(slice_final_views)
+top_slice_gds_final := $(slice_final)/6_final.gds

@@ -89,3 +89,14 @@ Sign-off draws each slice's power at one node, so ``scripts/ir_cells.py`` reads 
     ir_cells: FAIL
 
 On sign-off's files of the routed top before its grid ECO (run r08) it fails as well, with 3.27% on VDD and 7.72% on VSS at the top's cells in the east channel.
+
+Guide check of the routing ECO (``flow/tcl/eco_route.tcl``, FLW 923)
+---------------------------------------------------------------------
+
+Before its detailed route, the routing ECO requires every net that has no wires to have a guide over each of its pins, since the router routes the nets without wires along their guides. ``tests/cases/eco_guides/demo.tcl`` reads the slice's threshold-swap ECO, removes one signal net's wires and guides, and runs the check's own lines, read from the ECO script. It stops as it should, and the demonstration exits 0 only then::
+
+    demo: _0000_ has lost its wires and guides
+    [ERROR FLW-0923] 1 of 1 nets to route have a pin outside their guides: _0000_
+    demo: PASS, the bad input fails the check
+
+On the slice's and the top's ECO databases it passed (``37127 nets to route, each pin within its net's guides`` and ``34366 ...``).

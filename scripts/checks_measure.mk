@@ -8,9 +8,9 @@ MEASURE_OUT ?= build/ms
 FIGURES_STAGE ?= 6_final
 BENCH_LOG ?= build/signoff/mre_top/bench/run.test=workload.log
 
-# The final databases are those of each level's last ECO.
-final_variant_slice := eco
-final_variant_top := eco_grid
+# The final databases are those of each level's hand-off.
+final_variant_slice := $(SLICE_HANDOFF)
+final_variant_top := $(TOP_HANDOFF)
 measure_results = build/flow_$(1)/results/asap7/mre_$(1)/$(if $(filter 6_final,$(FIGURES_STAGE)),$(final_variant_$(1)),base)
 measure_flow_home = $(or $(FLOW_HOME),/opt/orfs/flow)
 centre_column = $(shell $(MAKE) -s --no-print-directory -f scripts/config_value.mk CONFIG=flow/mre_top/config.mk MRE_ROOT=$(CURDIR) NAME=CENTRE_COLUMN)
@@ -18,7 +18,7 @@ centre_column = $(shell $(MAKE) -s --no-print-directory -f scripts/config_value.
 .PHONY: flat-timing clock-report floorplan-figures
 flat-timing clock-report:
 	@mkdir -p $(MEASURE_OUT)
-	FLAT_WORK=$(abspath $(MEASURE_OUT)) FLOW_HOME=$(measure_flow_home) bash scripts/$(subst -,_,$@).sh $(MEASURE_SOURCE) > $(MEASURE_OUT)/$(subst -,_,$@).rpt; \
+	FINAL_SLICE_VARIANT=$(SLICE_HANDOFF) FINAL_TOP_VARIANT=$(TOP_HANDOFF) FLAT_WORK=$(abspath $(MEASURE_OUT)) FLOW_HOME=$(measure_flow_home) bash scripts/$(subst -,_,$@).sh $(MEASURE_SOURCE) > $(MEASURE_OUT)/$(subst -,_,$@).rpt; \
 	  status=$$?; cat $(MEASURE_OUT)/$(subst -,_,$@).rpt; exit $$status
 
 floorplan-figures:

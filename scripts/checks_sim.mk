@@ -3,8 +3,8 @@ ifndef MRE_ROOT
 MRE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 endif
 
-SIM_SLICE_NETLIST ?= $(MRE_ROOT)/build/flow_slice/results/asap7/mre_slice/eco/6_final.v
-SIM_TOP_NETLIST ?= $(MRE_ROOT)/build/flow_top/results/asap7/mre_top/eco_grid/6_final.v
+SIM_SLICE_NETLIST ?= $(MRE_ROOT)/build/flow_slice/results/asap7/mre_slice/$(SLICE_HANDOFF)/6_final.v
+SIM_TOP_NETLIST ?= $(MRE_ROOT)/build/flow_top/results/asap7/mre_top/$(TOP_HANDOFF)/6_final.v
 SIM_WORK ?= $(MRE_ROOT)/build/gs
 SIM_TIMEOUT ?= 2400
 SIM_PYTHON := /usr/bin/python3

@@ -42,7 +42,7 @@ slice_group() {
 top_group() {
   step top_netlist make top-netlist
   step macros make check-macros
-  step top_early signoff run signoff/mre_top.toml --early build/flow_top/results/asap7/mre_top/base/1_2_yosys.v -D slice_stage=3_place --out "$out/top_early"
+  step top_early signoff run signoff/mre_top.toml --early build/flow_top/results/asap7/mre_top/base/1_2_yosys.v -D slice_stage=3_place -D slice_lef_stage=3_place --out "$out/top_early"
 }
 
 step lock signoff lock

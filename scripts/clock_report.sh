@@ -44,7 +44,7 @@ case $source in
     view_stage=6_final
     ;;
   final)
-    declare -A variant=([top]=eco_grid [slice]=eco)
+    declare -A variant=([top]=${FINAL_TOP_VARIANT:?} [slice]=${FINAL_SLICE_VARIANT:?})
     for level in top slice; do
       results=$root/build/flow_$level/results/asap7/mre_$level/${variant[$level]}
       netlist[$level]=$results/6_final.v

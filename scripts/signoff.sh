@@ -15,8 +15,9 @@ step() {
   echo "$? $((SECONDS - start))" >"$out/status/$name"
 }
 
-slice_final=build/flow_slice/results/asap7/mre_slice/eco/6_final
-top_final=build/flow_top/results/asap7/mre_top/eco_grid/6_final
+# The hand-off variants come from make (SLICE_HANDOFF, TOP_HANDOFF).
+slice_final=build/flow_slice/results/asap7/mre_slice/${SLICE_HANDOFF:?}/6_final
+top_final=build/flow_top/results/asap7/mre_top/${TOP_HANDOFF:?}/6_final
 
 # LAYOUT
 # Both levels to GDS with their ECOs, and the hand-off views.

@@ -1,11 +1,11 @@
 include = "signoff/mre_slice.limits.toml"
 design = "designs/mre_slice.json"
 
-# The hand-off is the slice after its threshold-swap ECO (make slice-eco).
-# -D variant=base judges the routed slice, and -D variant=eco_route its
-# routing ECO, which sign-off found worse (runs/r11).
+# The hand-off is the slice after its routing ECO (make slice-eco-route,
+# runs/r14), which starts from its threshold-swap ECO. -D variant=eco
+# judges the threshold-swap ECO and -D variant=base the routed slice.
 [vars]
-variant = "eco"
+variant = "eco_route"
 
 [files]
 synth = "build/flow_slice/results/asap7/mre_slice/base/1_2_yosys.v"

@@ -312,9 +312,9 @@ foreach net [$block getNets] {
   }
 }
 
-# The nets of every cell near a new or moved one are routed again too. The
-# router stops (DRT-1231) when it rips up a net routed before the ECO whose
-# pin lacks an access point next to a new cell.
+# With the scope "changed", the nets of every cell near a new or moved one
+# are routed again too. The router stops (DRT-1231) when it rips up a net
+# routed before the ECO whose pin lacks an access point next to a new cell.
 set microns [$block getDbUnitsPerMicron]
 set halo [expr {round($::env(ECO_ROUTE_HALO) * $microns)}]
 set bin_size [expr {5 * $microns}]
@@ -323,7 +323,11 @@ foreach inst [$block getInsts] {
   dict lappend bins [expr {[[$inst getBBox] yMin] / $bin_size}] $inst
 }
 set neighbours 0
-foreach inst [$block getInsts] {
+set near {}
+if {$::env(ECO_ROUTE_SCOPE) eq "changed"} {
+  set near [$block getInsts]
+}
+foreach inst $near {
   set name [$inst getName]
   if {[dict exists $instances_before $name] && [dict get $instances_before $name] eq [instance_state $inst]} {
     continue
@@ -388,9 +392,73 @@ if {$::env(ECO_ROUTE_SCOPE) eq "all"} {
   global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_route.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
   repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
   check_placement -verbose
+} elseif {$::env(ECO_ROUTE_SCOPE) eq "guides"} {
+  # With the scope "guides", every signal net but the clock tree's loses its
+  # wires and is routed again along its global route: the flow's for the
+  # nets that the ECO left alone, which the database keeps, and the
+  # incremental one for changed nets. The clock nets that the ECO did not
+  # change keep their wires, and so their latencies. Routing every net from
+  # a new global route moved the clock wires and read worse (runs/r11), and
+  # routing only the changed nets stopped with DRT-1231 (runs/r10).
+  set kept 0
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    if {[$net getSigType] eq "CLOCK"} {
+      incr kept
+    } else {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  puts "eco_route: $cleared signal nets lose their wires, $kept clock nets keep theirs"
 } elseif {$::env(ECO_ROUTE_SCOPE) ne "changed"} {
-  utl::error FLW 919 "ECO_ROUTE_SCOPE is $::env(ECO_ROUTE_SCOPE), not all or changed"
+  utl::error FLW 919 "ECO_ROUTE_SCOPE is $::env(ECO_ROUTE_SCOPE), not all, guides or changed"
 }
+
+# Every net that the detailed router is to route needs a guide over each of
+# its pins: a net without one would be left open or routed off its global
+# route.
+set unguided {}
+set to_route 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"
+      || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  incr to_route
+  set boxes {}
+  foreach guide [$net getGuides] {
+    lappend boxes [$guide getBox]
+  }
+  set pin_boxes {}
+  foreach iterm [$net getITerms] {
+    lappend pin_boxes [[$iterm getInst] getBBox]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pin_boxes [$bterm getBBox]
+  }
+  foreach pin_box $pin_boxes {
+    set covered 0
+    foreach box $boxes {
+      if {[$box xMin] <= [$pin_box xMax] && [$box xMax] >= [$pin_box xMin]
+          && [$box yMin] <= [$pin_box yMax] && [$box yMax] >= [$pin_box yMin]} {
+        set covered 1
+        break
+      }
+    }
+    if {!$covered} {
+      lappend unguided [$net getName]
+      break
+    }
+  }
+}
+if {[llength $unguided] > 0} {
+  utl::error FLW 923 "[llength $unguided] of $to_route nets to route have a pin outside their guides: [lrange $unguided 0 9]"
+}
+puts "eco_route: $to_route nets to route, each pin within its net's guides"
 
 # DETAILED ROUTE
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
