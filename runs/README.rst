@@ -30,8 +30,12 @@ r12   top, grid ECO of r08     GDS           +22.4 ps     0          -15.2 ps   
                                                                                                   41,418 cells
 r13   slice, ECO of r06,       GDS           +15.4 ps     0          -3.3 ps     0         0      52.6% of 14,193 um2      08a3035
       current RTL                                                                                 core
+r14   slice, routing ECO       GDS           +20.7 ps     0          -12.0 ps    0         0      164 cells added,         37389d9
+      of r06, old guides                                                                          clock wires kept
+r15   top, routing ECO of      GDS           +18.0 ps     0          -22.2 ps    0         0      515 cells added,         37389d9
+      r12, r14 integrated                                                                         262.8 x 351.27 um
 ====  =======================  ============  ===========  =========  ==========  ========  =====  =======================  =======
 
-Figures of r04 and r06 are from sign-off's runs on the routed slice, in its own parasitics. The DRC column of r04 and r06 counts the detailed router's violations; sign-off's own DRC of the GDS is in the records. Figures of r05, r07 and r09 are the flow's, at global route, where hold is met with the flow's 8 ps margin. Figures of r11 and r13 are from sign-off's runs on the slice. Figures of r08 and r12 are from sign-off's runs on the routed top, which time the slices by their Liberty views.
+Figures of r04 and r06 are from sign-off's runs on the routed slice, in its own parasitics. The DRC column of r04 and r06 counts the detailed router's violations; sign-off's own DRC of the GDS is in the records. Figures of r05, r07 and r09 are the flow's, at global route, where hold is met with the flow's 8 ps margin. Figures of r11, r13 and r14 are from sign-off's runs on the slice. Figures of r08, r12 and r15 are from sign-off's runs on the routed top, which time the slices by their Liberty views.
 
-Records: ``r01_first_synthesis.rst``, ``r02_slice_place.rst``, ``r03_top_place.rst``, ``r04_slice_route.rst``, ``r05_top_tree.rst``, ``r06_slice_signoff.rst``, ``r07_slice_frozen_outline.rst``, ``r08_top_route.rst``, ``r09_top_frozen_outline.rst``, ``r10_slice_routing_eco.rst``, ``r11_slice_routing_eco_all_nets.rst``, ``r12_top_grid_eco.rst``, ``r13_slice_signoff_current_rtl.rst``. The own checks' failures on bad inputs are in ``checks.rst``.
+Records: ``r01_first_synthesis.rst``, ``r02_slice_place.rst``, ``r03_top_place.rst``, ``r04_slice_route.rst``, ``r05_top_tree.rst``, ``r06_slice_signoff.rst``, ``r07_slice_frozen_outline.rst``, ``r08_top_route.rst``, ``r09_top_frozen_outline.rst``, ``r10_slice_routing_eco.rst``, ``r11_slice_routing_eco_all_nets.rst``, ``r12_top_grid_eco.rst``, ``r13_slice_signoff_current_rtl.rst``, ``r14_slice_routing_eco_guides.rst``, ``r15_top_routing_eco.rst``. The own checks' failures on bad inputs are in ``checks.rst``.
