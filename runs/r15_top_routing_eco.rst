@@ -51,7 +51,12 @@ drc passed on the 195 of 972 windows that the deck draws, and lvs, routing, gate
     fail drop/VDD: 3.502 % (at most 2.5), 24.5 mV at u_slice3 (220.728, 265.944)
     fail drop/VSS: 3.3804 % (at most 2.5), 23.7 mV at u_slice2 (220.92, 85.32)
 
-and ``make ir-cells IR_DIR=build/signoff/mre_top_ir/ir`` on the top's own cells passed with 0.86% on VDD and 1.12% on VSS, against 2.5%. The recorded power was written again by ``signoff run --only power --record``, after the whole run.
+and ``make ir-cells IR_DIR=build/signoff/mre_top_ir/ir`` on the top's own cells passed with 0.86% on VDD and 1.12% on VSS, against 2.5%. The recorded power was written again by ``signoff run --only power --record``, after the whole run (311.5 mW, each slice at 60.9 mW). ``signoff run --only levels,clocks`` then read the slice's finished run and the pending list without the clocks row::
+
+    PASS  clocks       16 of 16 items passed
+    fail mre_slice: build/signoff/mre_slice/report.json says OPEN
+
+The clock report (``make clock-report``) shows the hold misses' root: at SS the top's registers are clocked at 569 ps on the mean, and the four slices' registers 34 to 72 ps before them, so every path out of a slice into a top register starts early and is caught late.
 
 Flat timing (``make flat-timing``) on both hand-offs and sign-off's extractions: setup +18.0 ps at SS, hold -17.8 ps at FF across a slice boundary (``u_slice0/cfg_rdata[55]`` to ``u_config_bus/holding[23]``, 4.4 ps better than sign-off's top, which times the slice by its Liberty), and port paths without budgets down to -28.7 ps at SS. The floorplan figures passed (slice 52.7% of its core, channels 9.98 and 10.00 um, SLVT 14.1% of the slice's cells and 13.4% of the top's).
 
