@@ -19,38 +19,50 @@ ECO_CLOCK_SLEW ?= 55
 ECO_ROUTE_HALO ?= 0.5
 ECO_CLOCK_DELAY_BUFFER ?= BUFx4_ASAP7_75t_L
 
-# level, source database, sign-off configuration and its -D options, scope,
-# hold margin, clock nets to delay, threads, further prerequisites, and the
-# flow's variables for the views that the level integrates
+# The first round's settings: its last hold buffers are judged at the fast
+# corner alone, and a split leaf's second buffer stands at its sinks'
+# centroid. A later round names its own.
+ECO_HOLD_SCENES ?= fast
+ECO_SPLIT_PLACE ?= centroid
+
+# level, flow variant, source database, sign-off configuration and its -D
+# options, scope, hold margin, clock nets to delay, threads, further
+# prerequisites, the flow's variables for the views that the level
+# integrates, the corners of the last hold buffers, and the split leaves'
+# placement (the last two default to the first round's). The first round's
+# parasitics keep their folder's older name.
 define eco_route
-$(1)_eco_route := $($(1)_work)/results/asap7/mre_$(1)/eco_route
-$(1)_eco_spef_dir := $(BUILD)/signoff/mre_$(1)_eco_spef/parasitics
-$(1)_eco_spefs := $$($(1)_eco_spef_dir)/SS.spef $$($(1)_eco_spef_dir)/FF.spef $$($(1)_eco_spef_dir)/TT.spef
-$(1)_eco_retry := $($(1)_work)/eco_route_retry.list
+$(1)_$(2) := $($(1)_work)/results/asap7/mre_$(1)/$(2)
+$(1)_$(2)_spef_dir := $(BUILD)/signoff/mre_$(1)_$(if $(filter eco_route,$(2)),eco,$(2))_spef/parasitics
+$(1)_$(2)_spefs := $$($(1)_$(2)_spef_dir)/SS.spef $$($(1)_$(2)_spef_dir)/FF.spef $$($(1)_$(2)_spef_dir)/TT.spef
+$(1)_$(2)_retry := $($(1)_work)/$(2)_retry.list
+$(1)_$(2)_settings := ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SLEW_BUFFER=$(ECO_SLEW_BUFFER) ECO_HOLD_MARGIN=$(6) \
+  ECO_SETUP_FLOOR=$(ECO_SETUP_FLOOR) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_ROUTE_HALO=$(ECO_ROUTE_HALO) \
+  ECO_ROUTE_SCOPE=$(5) ECO_CLOCK_DELAY='$(7)' ECO_CLOCK_DELAY_BUFFER=$(ECO_CLOCK_DELAY_BUFFER) \
+  ECO_HOLD_SCENES='$(or $(11),$(ECO_HOLD_SCENES))' ECO_SPLIT_PLACE=$(or $(12),$(ECO_SPLIT_PLACE)) \
+  ECO_NAME_PREFIX=$(if $(filter eco_route,$(2)),,$(2)_)
 
-$$($(1)_eco_spefs) &: $(2)
-	signoff run $(3) --only parasitics --out $$(dir $$($(1)_eco_spef_dir))
+$$($(1)_$(2)_spefs) &: $(3)
+	signoff run $(4) --only parasitics --out $$(dir $$($(1)_$(2)_spef_dir))
 
-$($(1)_work)/stamps/eco_route: FORCE
-	$$(call digest,cat flow/tcl/eco_route.tcl; echo $(ECO_SLEW_MARGIN) $(ECO_SLEW_BUFFER) $(5) $(ECO_SETUP_FLOOR) $(ECO_CLOCK_SLEW) $(ECO_ROUTE_HALO) $(4) '$(6)' $(ECO_CLOCK_DELAY_BUFFER) $(7) '$(9)')
+$($(1)_work)/stamps/$(2): FORCE
+	$$(call digest,cat flow/tcl/eco_route.tcl; echo $(3) $$($(1)_$(2)_settings) $(8) '$(10)')
 
-$$($(1)_eco_route)/6_final.gds: $(2) $$($(1)_eco_spefs) $($(1)_work)/stamps/eco_route $(8)
-	rm -rf $$($(1)_eco_route) $($(1)_work)/logs/asap7/mre_$(1)/eco_route $($(1)_work)/reports/asap7/mre_$(1)/eco_route $$($(1)_eco_retry)
+$$($(1)_$(2))/6_final.gds: $(3) $$($(1)_$(2)_spefs) $($(1)_work)/stamps/$(2) $(9)
+	rm -rf $$($(1)_$(2)) $($(1)_work)/logs/asap7/mre_$(1)/$(2) $($(1)_work)/reports/asap7/mre_$(1)/$(2) $$($(1)_$(2)_retry)
 	+for attempt in $$$$(seq $(ECO_ATTEMPTS)); do \
-	  listed=$$$$(cat $$($(1)_eco_retry) 2>/dev/null | wc -l); \
-	  $$(call orfs,$(1)) FLOW_VARIANT=eco_route CORNERS='slow fast typical' \
-	    ECO_SOURCE=$(2) ECO_SPEF_DIR=$$($(1)_eco_spef_dir) ECO_RETRY_LIST=$$($(1)_eco_retry) \
-	    ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SLEW_BUFFER=$(ECO_SLEW_BUFFER) ECO_HOLD_MARGIN=$(5) \
-	    ECO_SETUP_FLOOR=$(ECO_SETUP_FLOOR) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_ROUTE_HALO=$(ECO_ROUTE_HALO) \
-	    ECO_ROUTE_SCOPE=$(4) ECO_CLOCK_DELAY='$(6)' ECO_CLOCK_DELAY_BUFFER=$(ECO_CLOCK_DELAY_BUFFER) NUM_CORES=$(7) \
-	    RUN_SCRIPT=$(MRE_ROOT)/flow/tcl/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route_$$$$attempt $(9) run && break; \
-	  test $$$$(cat $$($(1)_eco_retry) 2>/dev/null | wc -l) -gt $$$$listed || exit 1; \
+	  listed=$$$$(cat $$($(1)_$(2)_retry) 2>/dev/null | wc -l); \
+	  $$(call orfs,$(1)) FLOW_VARIANT=$(2) CORNERS='slow fast typical' \
+	    ECO_SOURCE=$(3) ECO_SPEF_DIR=$$($(1)_$(2)_spef_dir) ECO_RETRY_LIST=$$($(1)_$(2)_retry) \
+	    $$($(1)_$(2)_settings) NUM_CORES=$(8) \
+	    RUN_SCRIPT=$(MRE_ROOT)/flow/tcl/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route_$$$$attempt $(10) run && break; \
+	  test $$$$(cat $$($(1)_$(2)_retry) 2>/dev/null | wc -l) -gt $$$$listed || exit 1; \
 	  test $$$$attempt -lt $(ECO_ATTEMPTS) || exit 1; \
 	done
-	+$$(call orfs,$(1)) FLOW_VARIANT=eco_route $(9) do-6_report do-gds
+	+$$(call orfs,$(1)) FLOW_VARIANT=$(2) $(10) do-6_report do-gds
 
-.PHONY: $(1)-eco-route
-$(1)-eco-route: $$($(1)_eco_route)/6_final.gds
+.PHONY: $(1)-$(subst _,-,$(2))
+$(1)-$(subst _,-,$(2)): $$($(1)_$(2))/6_final.gds
 endef
 
 # The slice's ECO starts from its threshold-swap ECO. Routing only the
@@ -58,7 +70,7 @@ endef
 # (runs/r10), and routing every net from a new global route moved the clock
 # wires and read worse (runs/r11). So every signal net but the clock tree's
 # is routed again along the global route that the database keeps.
-$(eval $(call eco_route,slice,$(slice_eco)/6_final.odb,signoff/mre_slice.toml -D variant=eco,guides,$(ECO_HOLD_MARGIN),,5,))
+$(eval $(call eco_route,slice,eco_route,$(slice_eco)/6_final.odb,signoff/mre_slice.toml -D variant=eco,guides,$(ECO_HOLD_MARGIN),,5,$(slice_eco)/6_final.gds,))
 
 # SLICE ECO VIEWS
 # Views of a slice ECO, one corner a tool run: the threshold-swap ECO's,
@@ -71,16 +83,16 @@ $(slice_work)/views/$(1)/mre_slice_%.lib: $(slice_work)/results/asap7/mre_slice/
 
 $(slice_work)/views/$(1)/mre_slice.lef: $(slice_work)/views/$(1)/mre_slice_slow.lib
 endef
-$(foreach variant,eco eco_route,$(eval $(call slice_eco_views,$(variant))))
+$(foreach variant,eco eco_route eco_route2 eco_route3,$(eval $(call slice_eco_views,$(variant))))
 slice_view_names := mre_slice.lef mre_slice_slow.lib mre_slice_fast.lib mre_slice_typical.lib
 slice_eco_views := $(slice_work)/views/eco
 slice_eco_view_files := $(addprefix $(slice_eco_views)/,$(slice_view_names))
 
 # SLICE HAND-OFF
-# The slice's hand-off is the flow variant named here: its routing ECO,
-# which met setup and clock slew in sign-off, with one hold miss and 26
-# slew misses left (runs/r14).
-SLICE_HANDOFF ?= eco_route
+# The slice's hand-off is the flow variant named here: the second round of
+# its routing ECO (runs/r16), after the first had met setup and clock slew
+# in sign-off with one hold miss and 26 slew misses left (runs/r14).
+SLICE_HANDOFF ?= eco_route2
 slice_final := $(slice_work)/results/asap7/mre_slice/$(SLICE_HANDOFF)
 slice_final_views := $(slice_work)/views/$(SLICE_HANDOFF)
 slice_final_view_files := $(addprefix $(slice_final_views)/,$(slice_view_names))
@@ -120,7 +132,25 @@ top-eco-grid: $(top_eco_grid)/6_final.gds
 TOP_ECO_HOLD_MARGIN ?= 8
 TOP_ECO_CLOCK_DELAY ?= u_lane0/gated_clk
 top_eco_route_cores := 10
-$(eval $(call eco_route,top,$(top_eco_grid)/6_final.odb,signoff/mre_top.toml -D top_variant=eco_grid -D slice_stage=eco -D slice_variant=eco,guides,$(TOP_ECO_HOLD_MARGIN),$(TOP_ECO_CLOCK_DELAY),$(top_eco_route_cores),$(slice_eco_view_files) $(top_eco_grid)/6_final.gds,SLICE_VIEWS=$(slice_eco_views) SLICE_GDS=$(slice_eco)/6_final.gds))
+$(eval $(call eco_route,top,eco_route,$(top_eco_grid)/6_final.odb,signoff/mre_top.toml -D top_variant=eco_grid -D slice_stage=eco -D slice_variant=eco,guides,$(TOP_ECO_HOLD_MARGIN),$(TOP_ECO_CLOCK_DELAY),$(top_eco_route_cores),$(slice_eco_view_files) $(top_eco_grid)/6_final.gds,SLICE_VIEWS=$(slice_eco_views) SLICE_GDS=$(slice_eco)/6_final.gds,))
+
+# SECOND ROUNDS
+# The first rounds judged the nets that they routed again by placement
+# estimates: the slice kept one hold miss (wd_in[35] of the profile memory)
+# and 26 slew misses on one net (runs/r14), and the top's hold missed at
+# the registers of its split leaves, whose buffers stood at their sinks'
+# centroid (runs/r15). A second round starts from each hand-off, timed in
+# sign-off's extraction of it, routes again only the nets that it changes
+# and their neighbours, places the last hold buffers for every corner, and
+# puts any split leaf's second buffer beside the first.
+ECO_ROUND2_HOLD_SCENES := fast typical slow
+$(eval $(call eco_route,slice,eco_route2,$(slice_eco_route)/6_final.odb,signoff/mre_slice.toml -D variant=eco_route,changed,$(ECO_HOLD_MARGIN),,5,$(slice_eco_route)/6_final.gds,,$(ECO_ROUND2_HOLD_SCENES),driver))
+
+# The slice's second round met slew, and its slew buffer at one driver
+# left hold 1.2 ps short at one endpoint (sub_state[11] to
+# memory_tokens[111], runs/r16), after the round had judged the buffer's
+# new net by placement: a third round mends it the same way.
+$(eval $(call eco_route,slice,eco_route3,$(slice_eco_route2)/6_final.odb,signoff/mre_slice.toml -D variant=eco_route2,changed,$(ECO_HOLD_MARGIN),,5,$(slice_eco_route2)/6_final.gds,,$(ECO_ROUND2_HOLD_SCENES),driver))
 
 # TOP INTEGRATION
 # The top's routing ECO is timed with the slice's threshold-swap ECO. Both
@@ -128,29 +158,44 @@ $(eval $(call eco_route,top,$(top_eco_grid)/6_final.odb,signoff/mre_top.toml -D 
 # database stands for the slice's hand-off when the hand-off's pins are
 # drawn as before and its obstructions lie inside the older ones
 # (scripts/lef_within.py; the refilled rows move only the implant layers'
-# obstructions). The final variant merges the hand-off's GDS, and its
-# report times it with the hand-off's views.
-top_integrated := $(top_work)/results/asap7/mre_top/final
+# obstructions). An integrated variant merges the GDS of the slice variant
+# that it names, and its report times it with that variant's views.
+# top variant, top ECO variant, slice variant
+define top_integrate
+top_integrated_$(1) := $(top_work)/results/asap7/mre_top/$(1)
+top_slice_views_$(1) := $(slice_work)/views/$(3)
+top_slice_gds_$(1) := $(slice_work)/results/asap7/mre_slice/$(3)/6_final.gds
 
-$(top_integrated)/6_final.gds: $(top_eco_route)/6_final.gds $(slice_eco_view_files) $(slice_final_view_files) $(slice_final)/6_final.gds
-	/usr/bin/python3 scripts/lef_within.py $(slice_eco_views)/mre_slice.lef $(slice_final_views)/mre_slice.lef
-	rm -rf $(top_integrated) $(top_work)/logs/asap7/mre_top/final $(top_work)/reports/asap7/mre_top/final
-	mkdir -p $(top_integrated)
-	cp $(top_eco_route)/6_1_fill.odb $(top_eco_route)/6_1_fill.sdc $(top_eco_route)/6_final.sdc $(top_integrated)/
-	+$(call orfs,top) FLOW_VARIANT=final SLICE_VIEWS=$(slice_final_views) SLICE_GDS=$(slice_final)/6_final.gds \
+$$(top_integrated_$(1))/6_final.gds: $$(top_$(2))/6_final.gds $(slice_eco_view_files) $$(addprefix $$(top_slice_views_$(1))/,$(slice_view_names)) $$(top_slice_gds_$(1))
+	/usr/bin/python3 scripts/lef_within.py $(slice_eco_views)/mre_slice.lef $$(top_slice_views_$(1))/mre_slice.lef
+	rm -rf $$(top_integrated_$(1)) $(top_work)/logs/asap7/mre_top/$(1) $(top_work)/reports/asap7/mre_top/$(1)
+	mkdir -p $$(top_integrated_$(1))
+	cp $$(top_$(2))/6_1_fill.odb $$(top_$(2))/6_1_fill.sdc $$(top_$(2))/6_final.sdc $$(top_integrated_$(1))/
+	+$$(call orfs,top) FLOW_VARIANT=$(1) SLICE_VIEWS=$$(top_slice_views_$(1)) SLICE_GDS=$$(top_slice_gds_$(1)) \
 	  do-6_report do-gds
+
+.PHONY: top-integrate-$(1)
+top-integrate-$(1): $$(top_integrated_$(1))/6_final.gds
+endef
+
+# The first round's top with the slice's first routing ECO (runs/r15)
+$(eval $(call top_integrate,final,eco_route,eco_route))
+top_integrated := $(top_integrated_final)
 
 .PHONY: top-integrate
 top-integrate: $(top_integrated)/6_final.gds
 
+# The top's second round starts from that, timed with the same slice, and
+# integrates the slice's hand-off.
+$(eval $(call eco_route,top,eco_route2,$(top_integrated)/6_final.odb,signoff/mre_top.toml -D top_variant=final -D slice_stage=eco_route -D slice_variant=eco_route,changed,$(TOP_ECO_HOLD_MARGIN),,$(top_eco_route_cores),$(addprefix $(slice_work)/views/eco_route/,$(slice_view_names)) $(top_integrated)/6_final.gds,SLICE_VIEWS=$(slice_work)/views/eco_route SLICE_GDS=$(slice_eco_route)/6_final.gds,$(ECO_ROUND2_HOLD_SCENES),driver))
+$(eval $(call top_integrate,final2,eco_route2,$(SLICE_HANDOFF)))
+
 # TOP HAND-OFF
 # The top's hand-off is the flow variant named here. Each variant
 # integrates one slice, through its views and its GDS.
-TOP_HANDOFF ?= final
+TOP_HANDOFF ?= final2
 top_final := $(top_work)/results/asap7/mre_top/$(TOP_HANDOFF)
 top_slice_views_eco_grid := $(slice_work)/views/6_final
 top_slice_gds_eco_grid := $(slice_results)/6_final.gds
 top_slice_views_eco_route := $(slice_eco_views)
 top_slice_gds_eco_route := $(slice_eco)/6_final.gds
-top_slice_views_final := $(slice_final_views)
-top_slice_gds_final := $(slice_final)/6_final.gds

@@ -100,3 +100,12 @@ Before its detailed route, the routing ECO requires every net that has no wires 
     demo: PASS, the bad input fails the check
 
 On the slice's and the top's ECO databases it passed (``37127 nets to route, each pin within its net's guides`` and ``34366 ...``).
+
+Name check of the routing ECO (``flow/tcl/eco_route.tcl``, FLW 926)
+-------------------------------------------------------------------
+
+A second routing ECO round starts from a database in which the first round's cells already stand, so its new cells take a prefix, and the buffer procedure refuses a name that is taken. ``tests/cases/eco_names/demo.tcl`` reads the slice's first routing ECO, reads the procedure from the ECO script, and asks it for a buffer named ``slew_buffer_1``, a cell of that round. It stops as it should, having made no cell, and the demonstration exits 0 only then::
+
+    [ERROR FLW-0926] The new buffer's name slew_buffer_1 or its net's is taken
+    demo: the check stopped: FLW-0926
+    demo: PASS, the bad input fails the check and no cell was made

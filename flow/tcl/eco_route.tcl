@@ -65,7 +65,7 @@ proc report_eco {stage} {
     if {$mode eq "func"} {
       append line [format " setup SS %.1f," [slack_ps slow max]]
     }
-    append line [format " hold FF %.1f, hold SS %.1f ps" [slack_ps fast min] [slack_ps slow min]]
+    append line [format " hold FF %.1f, hold TT %.1f, hold SS %.1f ps" [slack_ps fast min] [slack_ps typical min] [slack_ps slow min]]
     puts $line
     unset_case_analysis [get_ports scan_en]
   }
@@ -84,10 +84,18 @@ proc report_eco {stage} {
 
 set block [ord::get_db_block]
 
+# The cells that a later round adds take its prefix (ECO_NAME_PREFIX,
+# empty in the first round), since the first round's names stand in its
+# source database; a name that is taken stops the script (FLW 926).
+set prefix [expr {[info exists ::env(ECO_NAME_PREFIX)] ? $::env(ECO_NAME_PREFIX) : ""}]
+
 # The resizer's insert_buffer stops in the naming of the new cell on this
 # database, so buffers are made here.
 proc insert_buffer_before {input master name loads location} {
   set block [ord::get_db_block]
+  if {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
+    utl::error FLW 926 "The new buffer's name $name or its net's is taken"
+  }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set output [odb::dbNet_create $block ${name}_net]
   $output setSigType [$input getSigType]
@@ -152,7 +160,7 @@ foreach name $::env(ECO_CLOCK_DELAY) {
       lappend loads $iterm
     }
   }
-  insert_buffer_before $net $::env(ECO_CLOCK_DELAY_BUFFER) clock_delay_[incr count] $loads [[$driver getInst] getLocation]
+  insert_buffer_before $net $::env(ECO_CLOCK_DELAY_BUFFER) ${prefix}clock_delay_[incr count] $loads [[$driver getInst] getLocation]
   puts "eco_route: $name delayed by a buffer before its [llength $loads] loads"
 }
 
@@ -202,7 +210,16 @@ foreach net [clock_nets] {
     incr y [lindex $location 1]
   }
   set location [list [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]]
-  set split [insert_buffer_before $input [[$driver getMaster] getName] split_[$driver getName] $moved $location]
+  # Placed at the moved sinks' centroid, the second buffer hung a long wire
+  # on its parent net, which routed to 92 ps (runs/r15). With
+  # ECO_SPLIT_PLACE "driver" it stands beside the buffer that it halves,
+  # and its own, stronger output carries the distance.
+  if {$::env(ECO_SPLIT_PLACE) eq "driver"} {
+    set location [$driver getLocation]
+  } elseif {$::env(ECO_SPLIT_PLACE) ne "centroid"} {
+    utl::error FLW 924 "ECO_SPLIT_PLACE is $::env(ECO_SPLIT_PLACE), not centroid or driver"
+  }
+  set split [insert_buffer_before $input [[$driver getMaster] getName] ${prefix}split_[$driver getName] $moved $location]
   puts "eco_route: [$net getName] at [format %.1f $slew] ps, [llength $moved] sinks moved to [$split getName]"
 }
 
@@ -240,7 +257,7 @@ foreach net $slow_nets {
       lappend loads $iterm
     }
   }
-  insert_buffer_before $net $::env(ECO_SLEW_BUFFER) slew_buffer_[incr count] $loads [[$driver getInst] getLocation]
+  insert_buffer_before $net $::env(ECO_SLEW_BUFFER) ${prefix}slew_buffer_[incr count] $loads [[$driver getInst] getLocation]
 }
 puts "eco_route: [llength $slow_nets] nets buffered at their drivers after repair_design"
 
@@ -250,11 +267,11 @@ puts "eco_route: [llength $slow_nets] nets buffered at their drivers after repai
 # a routed database.
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_FLOOR) -skip_vt_swap
 
-# Endpoints that the hold repair leaves under the margin at the fast corner
-# get a hold buffer of their own in front of the pin.
+# Endpoints that the hold repair leaves under the margin at the corners of
+# ECO_HOLD_SCENES get a hold buffer of their own in front of the pin.
 set count 0
 for {set round 1} {$round <= 3} {incr round} {
-  set short [find_timing_paths -path_delay min -scenes fast -group_path_count 100 -endpoint_path_count 1 \
+  set short [find_timing_paths -path_delay min -scenes $::env(ECO_HOLD_SCENES) -group_path_count 100 -endpoint_path_count 1 \
     -slack_max $::env(ECO_HOLD_MARGIN)]
   if {[llength $short] == 0} {
     break
@@ -266,7 +283,7 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     set iterm [$inst findITerm [get_property $pin lib_pin_name]]
-    insert_buffer_before [$iterm getNet] $::env(HOLD_BUF_CELL) hold_buffer_[incr count] [list $iterm] [$inst getLocation]
+    insert_buffer_before [$iterm getNet] $::env(HOLD_BUF_CELL) ${prefix}hold_buffer_[incr count] [list $iterm] [$inst getLocation]
   }
   puts "eco_route: round $round, [llength $short] hold endpoints buffered"
 }
@@ -464,22 +481,34 @@ puts "eco_route: $to_route nets to route, each pin within its net's guides"
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
   -droute_end_iter 64 -verbose 1]
 # A pin without an access point (DRT-1231) is read from the log, since the
-# error carries only its number. Its net joins the retry list, whose nets
-# lose their wires before routing, and make starts the script again.
+# error carries only its number. The nets of all such pins join the retry
+# list, whose nets lose their wires before routing, and make starts the
+# script again.
 if {[catch {detailed_route {*}$route_args} message]} {
   set stream [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $stream]]
+  set pins {}
+  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $stream]] {
+    lappend pins $pin
+  }
   close $stream
   if {[llength $pins] == 0} {
     error $message
   }
-  set pin [lindex $pins end]
-  set inst [$block findInst [string range $pin 0 [string last / $pin]-1]]
-  set net [[$inst findITerm [string range $pin [string last / $pin]+1 end]] getNet]
   set stream [open $::env(ECO_RETRY_LIST) a]
-  puts $stream [$net getName]
+  set listed {}
+  foreach pin [lsort -unique $pins] {
+    set inst [$block findInst [string range $pin 0 [string last / $pin]-1]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 925 "DRT-1231 names $pin, whose instance is not in the design"
+    }
+    set net [[$inst findITerm [string range $pin [string last / $pin]+1 end]] getNet]
+    if {[$net getName] ni $listed} {
+      lappend listed [$net getName]
+      puts $stream [$net getName]
+    }
+  }
   close $stream
-  utl::error FLW 921 "Detailed route stopped at $pin, net [$net getName] listed in $::env(ECO_RETRY_LIST)"
+  utl::error FLW 921 "Detailed route stopped at [llength $pins] pins without access points, nets $listed listed in $::env(ECO_RETRY_LIST)"
 }
 
 # ANTENNAS
