@@ -25,12 +25,13 @@ export ABC_CLOCK_PERIOD_IN_PS = 1111
 export POST_SYNTH_TCL = $(MRE_ROOT)/flow/tcl/setup.tcl
 
 # FLOORPLAN
-# The slice's core holds the synthesized scan netlist and its hold buffers,
-# grown by 15% to routing, with the memories, at 56%, and stands 2:1
-# (scripts/slice_outline.tcl). The die adds a 1.08 um ring. The top is
-# drawn around four slices.
-export SLICE_WIDTH ?= 86.4
-export SLICE_HEIGHT ?= 170.64
+# The slice's outline is the frozen one, fixed from the routed slice's cell
+# area at 56% and 2:1 (scripts/slice_outline.tcl, runs/r07); the die adds a
+# 1.08 um ring. The top is drawn around four slices. The hand-offs of
+# runs/r16 and runs/r17 were built on the earlier 86.4 x 170.64 um slice
+# (SLICE_WIDTH = 86.4, SLICE_HEIGHT = 170.64, SLICE_EDGE_STRAPS = 0).
+export SLICE_WIDTH ?= 83.808
+export SLICE_HEIGHT ?= 166.32
 export POST_FLOORPLAN_TCL = $(MRE_ROOT)/flow/tcl/scan_insert.tcl
 export MIN_ROUTING_LAYER = M2
 

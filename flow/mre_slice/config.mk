@@ -21,9 +21,10 @@ export MACRO_ROWS_HALO_Y = 1.0
 export PDN_TCL = $(MRE_ROOT)/flow/tcl/pdn_slice.tcl
 # M5 strap pitch of each rail, and strap pairs at the memories' edges
 # (flow/tcl/pdn_slice.tcl). A pitch of 2.7 um overflowed at global route
-# on the frozen outline (runs/r14).
+# on the frozen outline (runs/r14); the pairs at 5.4 um routed there with
+# no overflow (runs/r19).
 export SLICE_STRAP_PITCH ?= 5.4
-export SLICE_EDGE_STRAPS ?= 0
+export SLICE_EDGE_STRAPS ?= 1
 export MAX_ROUTING_LAYER = M5
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5

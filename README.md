@@ -30,7 +30,7 @@ Open items with their figures are listed in `signoff/pending`.
 
 ## RTL freeze
 
-The RTL is frozen at commit 8ed4a5a, the last commit that changed `rtl/`. The clock trees, the slice's routing and sign-off and the top's global route called for no change to the synthesized logic: the bucket loop, the slice's worst path, met setup after its ECO, and the top's shaper loop met it after repair. The slice's gate simulation found one fault that synthesis does not see, the top's assertions judging state before reset has acted. Their guard, which now also needs the domain's reset pin released, is the first change after freeze (commit fadacbb); synthesis reads no assertion, so the netlists are unchanged. The top's gate simulation, where the slices run as their RTL, then failed on the slice's assertions in the same way, so these wait for four cycles of reset in a row (commits 454999e and 0edaaa9). After freeze, an RTL change needs a reason from a report, a review or a failing test, named in its commit. The slice outline derived from the routed cell area at 56% is 83.808 x 166.32 um (13,939 um2, runs/r07), and the top's die on it, rounded down to whole rows, 257.616 x 342.63 um (88,267 um2, from the top's global route on that outline, runs/r09). The flow takes the outline from `SLICE_WIDTH` and `SLICE_HEIGHT` and draws the top from it. The full pass here still stands on the 86.4 x 170.64 um slice and the 262.8 x 351.27 um top, the defaults in `flow/common.mk`.
+The RTL is frozen at commit 8ed4a5a, the last commit that changed `rtl/`. The clock trees, the slice's routing and sign-off and the top's global route called for no change to the synthesized logic: the bucket loop, the slice's worst path, met setup after its ECO, and the top's shaper loop met it after repair. The slice's gate simulation found one fault that synthesis does not see, the top's assertions judging state before reset has acted. Their guard, which now also needs the domain's reset pin released, is the first change after freeze (commit fadacbb); synthesis reads no assertion, so the netlists are unchanged. The top's gate simulation, where the slices run as their RTL, then failed on the slice's assertions in the same way, so these wait for four cycles of reset in a row (commits 454999e and 0edaaa9). After freeze, an RTL change needs a reason from a report, a review or a failing test, named in its commit. The slice outline derived from the routed cell area at 56% is 83.808 x 166.32 um (13,939 um2, runs/r07), and the top's die on it, rounded down to whole rows, 257.616 x 342.63 um (88,267 um2, from the top's global route on that outline, runs/r09). The flow takes the outline from `SLICE_WIDTH` and `SLICE_HEIGHT` and draws the top from it; the defaults in `flow/common.mk` are now the frozen outline, with the slice's strap pairs at the memory edges (`SLICE_EDGE_STRAPS = 1`), which routed there with no overflow at global route (runs/r19). The hand-offs signed off here (runs r16 and r17) still stand on the 86.4 x 170.64 um slice and the 262.8 x 351.27 um top, built with `SLICE_WIDTH=86.4 SLICE_HEIGHT=170.64 SLICE_EDGE_STRAPS=0`; neither level has been laid out to GDS on the frozen outline.
 
 ## Known weaknesses
 
