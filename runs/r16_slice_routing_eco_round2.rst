@@ -37,9 +37,9 @@ power                      60.9 mW                       60.9 mW
     fail drop/VDD: 0.59871 % (at most 0.5), 4.19 mV at clkbuf_6_10__f_clk_regs (35.424, 66.15)
     fail drop/VSS: 0.59057 % (at most 0.5), 4.13 mV at clkbuf_6_10__f_clk_regs (35.424, 66.42)
 
-The slew misses are gone and the profile memory's write data meets hold. The one hold miss left runs through a buffer that this round put at the driver of the slow net (``eco_route2_slew_buffer_2``), whose new net the hold repair judged by placement: 7 ps faster routed than estimated, against the 6 ps margin. That run's verdict was FAIL only on its stale pending row of electrical, whose items all passed; ``signoff run signoff/mre_slice.toml --only electrical`` then read ``PASS electrical 13 of 13 items passed``. With the row removed, a second whole run with ``--record`` says:
+The slew misses are gone and the profile memory's write data meets hold. The one hold miss left runs through a buffer that this round put at the driver of the slow net (``eco_route2_slew_buffer_2``), whose new net the hold repair judged by placement: 7 ps faster routed than estimated, against the 6 ps margin. That run's verdict was FAIL only on its stale pending row of electrical, whose items all passed; ``signoff run signoff/mre_slice.toml --only electrical`` then read ``PASS electrical 13 of 13 items passed``. With the row removed, a second whole run with ``--record`` says::
 
-    (see the closing lines of ``build/signoff/mre_slice/report.json``, quoted in the README's table)
+    SIGNOFF OPEN mre_slice (not signed off): 25 passed; open: ir, slack; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
 The slice's hand-off is this ECO (``SLICE_HANDOFF = eco_route2``).
 

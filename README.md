@@ -2,7 +2,7 @@
 
 Oarlock-MRE is the downstream multicast replication and policing engine of a cable head-end ASIC, built on ASAP7 for 900 MHz. It accepts one packet descriptor a cycle, shapes the traffic classes against their guaranteed shares, walks each session group's fan-out list one 64-bit word a cycle, polices every copy against its service flow's two buckets and its subscriber's bucket, and sends the surviving copies to the queue manager on four enqueue ports. The design is a top (`mre_top`) holding four hardened policing slices (`mre_slice`) and 34 SRAM macros.
 
-**The design is not signed off.** Both levels are routed to GDS with no routing violations. The slice's hand-off is its routing ECO (run r14): its whole `signoff run --record` says OPEN, with one hold miss, 26 slew misses and the static drop on the pending list. The top's hand-off is its routing ECO with that slice merged in (run r15): clock slew and port skew now pass, and hold at FF, equivalence and RTL (both `tool:` rows) and levels stay open. The misses of both levels are listed below and in `signoff/pending`. No level has a SIGNOFF PASS.
+**The design is not signed off.** Both levels are routed to GDS with no routing violations. The slice's hand-off is the second round of its routing ECO (run r16): its whole `signoff run --record` says OPEN, with a hold miss of 1.2 ps at one endpoint and the static drop on the pending list. The top's hand-off is the second round of its routing ECO with that slice merged in (run r17): setup and hold now pass at every corner, and equivalence and RTL (both `tool:` rows), the drop at the slices' nodes (a `tool:` row) and levels stay open. The misses of both levels are listed below and in `signoff/pending`. No level has a SIGNOFF PASS. Both hand-offs stand on the earlier 86.4 x 170.64 um slice; the flow's defaults are now the frozen outline, on which neither level has yet been laid out to GDS.
 
 ![The routed slice: flow and subscriber banks in two columns on the west, the update loop in the centre, the age rings to the east](runs/slice_route.png)
 
@@ -13,18 +13,18 @@ Oarlock-MRE is the downstream multicast replication and policing engine of a cab
 | copies per cycle | 4 | 4.000 | bench `test=workload`, sign-off bench at both levels, 7890ad0 |
 | descriptors per cycle | 1 | 1.000 | bench `test=workload`, 7890ad0 |
 | latency, accept to first enqueue valid | at most 13 cycles | 12 | bench `test=workload`, 7890ad0 |
-| main clock, setup at SS with 5% OCV | 1.111 ns | slice +20.7 ps on its hand-off, the routing ECO, in sign-off's parasitics; top +18.0 ps, timed with the slices' views; flat across both levels +18.0 ps | runs/r14, runs/r15 |
-| hold at FF | 0 ps or better | slice -12.0 ps at one endpoint, the profile memory's write data; top -22.2 ps at 77 endpoints, on paths from the slices' outputs into registers that the top's routing ECO moved to split clock leaves; flat -17.8 ps across a slice boundary | runs/r14, runs/r15 |
-| placed cells | about 111,000 | 162,048 in the four slices of the hand-off (40,512 each: 40,348 routed, with 1,969 hold buffers and 2,652 taps, and 164 added by the routing ECO) and 41,933 at the top (41,418 at global route, with 2,680 hold buffers and 266 lockup latches, and 515 added by the routing ECO), 203,981 in all, against 169,918 synthesized | runs/r04, runs/r08, runs/r14, runs/r15, runs/r01 |
+| main clock, setup at SS with 5% OCV | 1.111 ns | slice +20.7 ps on its hand-off, in sign-off's parasitics; top +17.9 ps, timed with the slices' views; flat across both levels +17.9 ps | runs/r16, runs/r17 |
+| hold at FF | 0 ps or better | slice -1.2 ps at one endpoint, behind a slew buffer of the second ECO round; top +4.6 ps, met at every corner; flat +6.3 ps across the slice boundaries, with port paths timed without budgets at -11.9 ps | runs/r16, runs/r17 |
+| placed cells | about 111,000 | 162,116 in the four slices of the hand-off (40,529 each: 40,348 routed, with 1,969 hold buffers and 2,652 taps, and 164 and 17 added by the two routing ECO rounds) and 42,190 at the top (41,418 at global route, with 2,680 hold buffers and 266 lockup latches, and 515 and 257 added by the two rounds), 204,306 in all, against 169,918 synthesized | runs/r04, runs/r08, runs/r16, runs/r17, runs/r01 |
 | macros | 34, released shapes only | 34; `scripts/check_macros.tcl` passes on both netlists | runs/r03, runs/r04 |
-| slice utilization | 56% | 52.6% routed on 86.4 x 170.64 um; 55.2% at global route on the 83.808 x 166.32 um outline derived at 56% | runs/r04, runs/r07 |
+| slice utilization | 56% | 52.7% on the hand-off, on 86.4 x 170.64 um (`make floorplan-figures`); 55.2% at global route on the 83.808 x 166.32 um outline derived at 56% | runs/r17, runs/r07 |
 | channels | at most 10 um | 9.98 um | runs/r03 |
-| SLVT share | at most 35% | slice 14.4%, top 10.2% of cells at the clock tree | `make floorplan-figures FIGURES_STAGE=4_cts`, 7207e95 |
-| static IR drop | 0.5% slice, 2.5% top | slice 0.60% (VDD), 0.59% (VSS), at a row end beside a memory; top 3.50% (VDD) and 3.38% (VSS) in sign-off, all at the one node where the command draws each slice's power, and 0.86% and 1.12% on the top's own cells (`make ir-cells`) | runs/r14, runs/r15 |
+| SLVT share | at most 35% | slice 14.1%, top 13.3%, the whole engine 14.0% of cells on the hand-offs (11.1% of cell area) | `make floorplan-figures`, runs/r17 |
+| static IR drop | 0.5% slice, 2.5% top | slice 0.60% (VDD), 0.59% (VSS), at a row end beside a memory; top 3.50% (VDD) and 3.38% (VSS) in sign-off, all at the one node where the command draws each slice's power, and 0.86% and 1.12% on the top's own cells (`make ir-cells`) | runs/r16, runs/r17 |
 | layers | slice M1-M5, top to M7, M8-M9 grid only | set in the flow and held by `scripts/check_floorplan.tcl` | runs/r03 |
 | coverage | 90% of lines and branches | 100% of lines and branches at the slice, 99.5% and 99.4% at the top | `make test`, 7890ad0 |
 | mutants | 26 of 30, 14 of 20 in control logic | top 26 and 14, slice 28 and 16 | `make test`, 7890ad0 |
-| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF OPEN in a whole run with `--record` on its routing ECO (24 checks pass); open misses are hold (-12.0 ps, one endpoint), data slew (26 pins) and static drop (0.60%); top: one whole run with `--record` on its integrated routing ECO (24 checks pass, drc among them), whose verdict is FAIL only on the stale pending row of clocks, which passed all its items; open misses are hold (-22.2 ps), the slices' rewired scan_in pins in equiv and rtl, and levels; the drop stands as a `tool:` row | runs/r14, runs/r15 |
+| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF OPEN in a whole run with `--record` on its second routing ECO round (25 checks pass); open misses are hold (-1.2 ps, one endpoint) and static drop (0.60%); top: SIGNOFF OPEN in a whole run with `--record` on its integrated second round (25 checks pass, slack and drc among them); open are the slices' rewired scan_in pins in equiv and rtl and the drop at the slices' nodes (`tool:` rows), and levels, since the slice is OPEN | runs/r16, runs/r17 |
 
 Open items with their figures are listed in `signoff/pending`.
 
@@ -34,20 +34,20 @@ The RTL is frozen at commit 8ed4a5a, the last commit that changed `rtl/`. The cl
 
 ## Known weaknesses
 
-- The top misses hold in sign-off by 22.2 ps at FF on 77 endpoints and by 11.8 ps at TT on 5, on paths from the slices' outputs into the top's registers (`u_slice0/cfg_rdata[55]` to `u_config_bus/holding[23]`). The top's routing ECO (runs/r15) mended clock slew and port skew by splitting four slow clock leaves and delaying lane 0's gated clock, and added 510 hold buffers, but it places each split-off buffer among the registers it takes over, so that its input is a new wire from the parent net's driver; routed, that wire put 92 ps before those registers, more than the ECO had estimated from placement, and every worst hold path ends on such a half-leaf. The next round places the split buffer beside the leaf buffer it halves and judges hold after routing.
-- The slice misses hold by 12.0 ps at one endpoint, the profile memory's write data, and has 26 slew misses, 24 of them on one net (runs/r14). Its routing ECO judges the nets that it changes by placement estimates and every other net by the extraction before the ECO, while its detailed route makes every signal net again along its old guide; a second round on the routed ECO would mend both.
-- The slice's static drop is 0.60% against its 0.5% share, at a clock buffer at the west end of a row that begins beside the east memory column, 4.4 um from the nearest strap of its rail (runs/r14). Strap pairs at the memories' edges (`SLICE_EDGE_STRAPS = 1`) cut the drop by 40% in `scripts/ir_probe.tcl`'s comparison before routing; they change the slice's supply pins and are not in the routed slice.
-- Sign-off draws each hardened slice's power at one node, which reads 3.50% and 3.38% against the top's 2.5% share, while the top's own cells read 0.86% and 1.12% (runs/r15, as in r12). This stands as a `tool:` row, and `make ir-cells` stands in for the top's cells.
-- Sign-off's equivalence and RTL checks count the slices' `scan_in` pins, which the scan chains rewire, as 32 differing macro inputs, since `[[inserted]]` takes only the top's own ports; the RTL check also leaves 244 registers undecided, with those pins as the only differences it lists. Both stand as `tool:` rows in `signoff/pending`, and the whole runs of r12 and r15 read the same. The scan shift simulation of the final netlists shows those pins on the chains. A chain order with the top's segments after the slices' chains would leave those pins as the RTL has them, but it changes the plan's scan order.
-- Flat timing across both levels, on the hand-offs of r14 and r15, reads setup +18.0 ps at SS, hold -17.8 ps at FF across a slice boundary (`u_slice0` to the top), and port paths, which it times without the port budgets, down to -28.7 ps at SS (runs/r15).
+- The slice misses hold by 1.2 ps at one endpoint (`sub_state[11]` to `memory_tokens[111]`, runs/r16). The second routing ECO round mended the first round's hold and slew misses, but its slew buffer at one driver made that path faster than the round's hold repair, which judged the buffer's new net by placement, had estimated. A third round from the second's database (`make slice-eco-route3`, 7 hold buffers) met setup (+20.8 ps) and hold (+5.9 ps) at every corner in sign-off (runs/r18), but it is not the hand-off, since the top of r17 integrates the second round and was not integrated and signed off again with the third.
+- Each routing ECO round judges the nets that it changes by placement estimates, so a round can leave a few picoseconds of hold that sign-off's extraction then shows; the top's second round met hold at every corner, and its first did not (runs/r15, runs/r17). A round that routes only changed nets can stop on a pin without an access point (DRT-1231) on an older net; the script lists the net and the next attempt routes it too (runs/r16).
+- The slice's static drop is 0.60% against its 0.5% share, at a clock buffer at the west end of a row that begins beside the east memory column, 4.4 um from the nearest strap of its rail (runs/r14, the same in r16). Strap pairs at the memories' edges (`SLICE_EDGE_STRAPS = 1`, now the default) cut the drop by 40% in `scripts/ir_probe.tcl`'s comparison before routing and routed with no overflow at global route on the frozen outline (runs/r19); they change the slice's supply pins and are not in the routed hand-off.
+- Sign-off draws each hardened slice's power at one node, which reads 3.50% and 3.38% against the top's 2.5% share, while the top's own cells read 0.86% and 1.12% (runs/r17, as in r12 and r15). This stands as a `tool:` row, and `make ir-cells` stands in for the top's cells.
+- Sign-off's equivalence and RTL checks count the slices' `scan_in` pins, which the scan chains rewire, as 32 differing macro inputs, since `[[inserted]]` takes only the top's own ports; the RTL check also leaves 244 registers undecided, with those pins as the only differences it lists. Both stand as `tool:` rows in `signoff/pending`, and the whole runs of r12, r15 and r17 read the same. The scan shift simulation of the final netlists shows those pins on the chains. A chain order with the top's segments after the slices' chains would leave those pins as the RTL has them, but it changes the plan's scan order.
+- Flat timing across both levels, on the hand-offs of r16 and r17, reads setup +17.9 ps at SS and hold +6.3 ps at FF on every path across a slice boundary, but fails on paths from the top's input ports, which it times without the port budgets, down to -11.9 ps at FF and -30.0 ps at SS (runs/r17).
 - The top's register latencies spread from 297 to 682 ps. The lockup latches take that skew off the scan links, but functional paths between gated branches still carry it.
 - The top's bench catches mutants at the bar and no more (26 of 30 and 14 of 20). The slice's survivors (2 of 30, 4 of 20) sit in the age ring's epoch read, the time step at T[13], the age of the last write, and read enables whose extra reads no output shows. Each is listed in the mutants report of `make test`.
-- The slice's assertions now wait for four cycles of reset in a row, and the slice maps to a different, equivalent netlist from this RTL than the one that is routed. The routed slice keeps its older netlist, which sign-off's rtl and equiv checks find equivalent to the current RTL (runs/r14).
+- The slice's assertions now wait for four cycles of reset in a row, and the slice maps to a different, equivalent netlist from this RTL than the one that is routed. The routed slice keeps its older netlist, which sign-off's rtl and equiv checks find equivalent to the current RTL (runs/r16).
 - The age rings shift all of their 4,108 flip-flops in every cycle, which costs clock power in every slice (the routed slice reads 60.9 mW in sign-off's power check, runs/r14).
-- The top integrates the slice's routing ECO without being routed again against its abstract: the hand-off's abstract has the same pins and obstructions inside the older one (`scripts/lef_within.py`), so sign-off reads the older abstract, with which the top's layout was made (runs/r15).
+- The top integrates the slice's routing ECO rounds without being routed again against their abstract: the hand-off's abstract has the same pins and obstructions inside the older one (`scripts/lef_within.py`), so sign-off reads the older abstract, with which the top's layout was made (runs/r15, runs/r17).
 - The design is larger than the plan's 111,000 cells at the lowest allowed `NUM_CLASSES`: 53% more synthesized (runs/r01), and 83% more once placed with taps, clock buffers and hold buffers. The die is 262.8 x 351.3 um against the plan's 226 x 290 um.
-- `make signoff` has not been run end to end from a clean checkout; its steps were run one by one here. It now includes both routing ECOs: the slice's detailed route takes about three hours and its routing ECO about as long again, and the top's route and routing ECO two and a half to three and a half hours each, so the whole takes longer than a working day on this machine.
-- The frozen slice outline (83.808 x 166.32 um) has been taken only to global route, at both levels (runs/r07, runs/r09).
+- `make signoff` has not been run end to end from a clean checkout; its steps were run one by one here. It now lays both levels out on the frozen outline and includes both levels' routing ECO rounds: the slice's detailed route takes about three hours and its first routing ECO about as long again, and the top's route and first routing ECO two and a half to three and a half hours each, so the whole takes longer than a working day on this machine. A run of it from a clean clone of the commit that made the frozen outline the default was started and had reached the slice's placement when this was written.
+- The frozen slice outline (83.808 x 166.32 um) has been taken only to global route, at both levels (runs/r07, runs/r09, and with the edge straps runs/r19). On it the top's bump plan (`make bump-sources`, pasted into `signoff/mre_top.toml`) must be drawn again, since the plan now in the configuration is centred on the 262.8 x 351.27 um die.
 - The scan shift and reset simulations use cell models without delay, and the reset simulation drives no traffic and reads X from the top's memories.
 
 ## Layout
@@ -85,8 +85,8 @@ Other targets:
 |---|---|
 | `make slice-place`, `slice-cts`, `slice-global-route`, `slice-route`, `slice-final`, `slice-gds` and the same for `top-` | each stage saves its database under `build/`, and a stage is redone when the content of its inputs changes |
 | `make SLICE_STAGE=6_final slice-views` | the slice's LEF and Liberty by corner, one corner per tool run |
-| `make slice-eco`, `slice-eco-route`, `slice-final-views` | the slice's threshold-swap ECO, then its routing ECO for hold, slew and clock slew along the database's own guides (the hand-off, runs/r14), each from sign-off's extraction of the stage before, and the hand-off's views |
-| `make SLICE_STAGE=6_final top-eco-grid`, `top-eco-route`, `top-integrate` | the top's chip grid built again at 6.25 um a rail, its routing ECO for hold, clock slew and port skew on that database, and the top with the slice's hand-off merged in (the hand-off, runs/r15) |
+| `make slice-eco`, `slice-eco-route`, `slice-eco-route2`, `slice-final-views` | the slice's threshold-swap ECO, then its routing ECO for hold, slew and clock slew along the database's own guides (runs/r14), and its second round, which routes only the nets it changes and their neighbours (the hand-off, runs/r16), each from sign-off's extraction of the stage before, and the hand-off's views; `slice-eco-route3` is a third round (runs/r18) |
+| `make SLICE_STAGE=6_final top-eco-grid`, `top-eco-route`, `top-integrate`, `top-eco-route2`, `top-integrate-final2` | the top's chip grid built again at 6.25 um a rail, its routing ECO for hold, clock slew and port skew on that database, the top with the slice's first round merged in (runs/r15), the top's second round on that, and the top with the slice's hand-off merged in (the hand-off, runs/r17) |
 | `make ir-cells`, `drop-picture` | the static drop on the top's own cells from sign-off's voltage files, as a check against 2.5% and as a picture |
 | `make bump-sources` | the top's supply points under the bump plan's pads, for the `[power]` section of `signoff/mre_top.toml` |
 | `make handoff` | both levels to GDS, with GDS, LEF, Liberty, netlist, SPEF and SDC of each hand-off (`SLICE_HANDOFF`, `TOP_HANDOFF`) in `build/handoff` |
