@@ -89,10 +89,11 @@ slice_eco_views := $(slice_work)/views/eco
 slice_eco_view_files := $(addprefix $(slice_eco_views)/,$(slice_view_names))
 
 # SLICE HAND-OFF
-# The slice's hand-off is the flow variant named here: the second round of
-# its routing ECO (runs/r16), after the first had met setup and clock slew
-# in sign-off with one hold miss and 26 slew misses left (runs/r14).
-SLICE_HANDOFF ?= eco_route2
+# The slice's hand-off is the flow variant named here: the third round of
+# its routing ECO (runs/r18, runs/r20), after the second had left one hold
+# miss of 1.2 ps (runs/r16) and the first one hold miss and 26 slew misses
+# (runs/r14).
+SLICE_HANDOFF ?= eco_route3
 slice_final := $(slice_work)/results/asap7/mre_slice/$(SLICE_HANDOFF)
 slice_final_views := $(slice_work)/views/$(SLICE_HANDOFF)
 slice_final_view_files := $(addprefix $(slice_final_views)/,$(slice_view_names))
@@ -149,7 +150,7 @@ $(eval $(call eco_route,slice,eco_route2,$(slice_eco_route)/6_final.odb,signoff/
 # The slice's second round met slew, and its slew buffer at one driver
 # left hold 1.2 ps short at one endpoint (sub_state[11] to
 # memory_tokens[111], runs/r16), after the round had judged the buffer's
-# new net by placement: a third round mends it the same way.
+# new net by placement: a third round mended it (runs/r18).
 $(eval $(call eco_route,slice,eco_route3,$(slice_eco_route2)/6_final.odb,signoff/mre_slice.toml -D variant=eco_route2,changed,$(ECO_HOLD_MARGIN),,5,$(slice_eco_route2)/6_final.gds,,$(ECO_ROUND2_HOLD_SCENES),driver))
 
 # TOP INTEGRATION
@@ -188,12 +189,16 @@ top-integrate: $(top_integrated)/6_final.gds
 # The top's second round starts from that, timed with the same slice, and
 # integrates the slice's hand-off.
 $(eval $(call eco_route,top,eco_route2,$(top_integrated)/6_final.odb,signoff/mre_top.toml -D top_variant=final -D slice_stage=eco_route -D slice_variant=eco_route,changed,$(TOP_ECO_HOLD_MARGIN),,$(top_eco_route_cores),$(addprefix $(slice_work)/views/eco_route/,$(slice_view_names)) $(top_integrated)/6_final.gds,SLICE_VIEWS=$(slice_work)/views/eco_route SLICE_GDS=$(slice_eco_route)/6_final.gds,$(ECO_ROUND2_HOLD_SCENES),driver))
-$(eval $(call top_integrate,final2,eco_route2,$(SLICE_HANDOFF)))
+$(eval $(call top_integrate,final2,eco_route2,eco_route2))
+
+# The same top with the slice's third round, which met hold (runs/r18),
+# merged in: the hand-off.
+$(eval $(call top_integrate,final3,eco_route2,$(SLICE_HANDOFF)))
 
 # TOP HAND-OFF
 # The top's hand-off is the flow variant named here. Each variant
 # integrates one slice, through its views and its GDS.
-TOP_HANDOFF ?= final2
+TOP_HANDOFF ?= final3
 top_final := $(top_work)/results/asap7/mre_top/$(TOP_HANDOFF)
 top_slice_views_eco_grid := $(slice_work)/views/6_final
 top_slice_gds_eco_grid := $(slice_results)/6_final.gds

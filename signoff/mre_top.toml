@@ -3,7 +3,9 @@ design = "designs/mre_top.json"
 patience = 4
 
 # The hand-off is the top after the second round of its routing ECO, with
-# the slice's second round merged in (make top-integrate-final2, runs/r17).
+# the slice's third round merged in (make top-integrate-final3, runs/r20;
+# -D top_variant=final2 -D slice_stage=eco_route2 -D slice_variant=eco_route2
+# gives the same top with the slice's second round, runs/r17).
 # The slice's LEF is the abstract that the top was routed against
 # (slice_lef_stage), the threshold-swap ECO's: the routing ECOs' own
 # abstracts have the same pins and obstructions that lie inside it
@@ -19,9 +21,9 @@ patience = 4
 # netlist alone, -D top_stage=4_cts.
 [vars]
 slice_lef_stage = "eco"
-slice_stage = "eco_route2"
-slice_variant = "eco_route2"
-top_variant = "final2"
+slice_stage = "eco_route3"
+slice_variant = "eco_route3"
+top_variant = "final3"
 top_stage = "6_final"
 
 [files]

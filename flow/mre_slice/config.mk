@@ -22,7 +22,8 @@ export PDN_TCL = $(MRE_ROOT)/flow/tcl/pdn_slice.tcl
 # M5 strap pitch of each rail, and strap pairs at the memories' edges
 # (flow/tcl/pdn_slice.tcl). A pitch of 2.7 um overflowed at global route
 # on the frozen outline (runs/r14); the pairs at 5.4 um routed there with
-# no overflow (runs/r19).
+# no overflow on an older netlist, and overflowed (159, beside the second
+# memory column) on the netlist of a clean build (runs/r19).
 export SLICE_STRAP_PITCH ?= 5.4
 export SLICE_EDGE_STRAPS ?= 1
 export MAX_ROUTING_LAYER = M5
