@@ -58,12 +58,12 @@ Runs named ``test=...`` are runs of the top-level testbench, listed in ``designs
      - Three carry chains in series in the update stage needed about 1.40 ns.
      - serious
      - Parallel carry-save forms of X+F, X+F-B and X+F-L with B-L prepared a stage earlier, so one carry chain remains.
-     - the slice's sign-off runs (``runs/r06``): the loop missed setup by 7.1 ps with routed wires, and met it after the threshold-swap ECO; the hand-off, the slice's second routing ECO round, meets it by 20.7 ps (``runs/r16``, as the first round in ``runs/r14``)
+     - the slice's sign-off runs (``runs/r06``): the loop missed setup by 7.1 ps with routed wires, and met it after the threshold-swap ECO; the hand-off, the slice's third routing ECO round, meets it by 20.8 ps (``runs/r20``; 20.7 ps in the first and second rounds, ``runs/r14``, ``runs/r16``)
    * - R10
      - About 135 mW on the die gave about 4% static drop at the top with one source point a bump.
      - serious
      - 0.5% of the drop in the slice and 2.5% at the top; a bump every 50 um on a 16 um pad, fed at the M9 points under each pad. The top's M8 and M9 carry a strap of each rail every 6.25 um.
-     - sign-off's drop check: the slice reads 0.60% against its 0.5% share (``runs/r06``, and the same on its routing ECO rounds, ``runs/r14`` and ``runs/r16``), a miss, at a row end beside a memory that is fed from one side; a trial grid with strap pairs at the memories' edges read 40% less drop before routing (``runs/r14``), routed with no overflow at global route on the frozen outline (``runs/r19``), is now the flow's default and waits for the slice's layout on that outline; the top reads 3.50% and 3.38%, all of it at the single node where the command draws each slice's power, and 0.86% and 1.12% on its own cells (``runs/r12``, and the same in ``runs/r17``; 6.85% and 9.73% with a strap every 25 um, ``runs/r08``)
+     - sign-off's drop check: the slice reads 0.60% against its 0.5% share (``runs/r06``, and the same on its routing ECO rounds, ``runs/r14``, ``runs/r16`` and ``runs/r20``), a miss, at a row end beside a memory that is fed from one side; a trial grid with strap pairs at the memories' edges read 40% less drop before routing (``runs/r14``), routed with no overflow at global route on the frozen outline with an older netlist but overflowed with a clean build's (``runs/r19``), is now the flow's default and needs placing otherwise before the slice's layout on that outline; the top reads 3.50% and 3.38%, all of it at the single node where the command draws each slice's power, and 0.86% and 1.12% on its own cells (``runs/r12``, and the same in ``runs/r17`` and ``runs/r20``; 6.85% and 9.73% with a strap every 25 um, ``runs/r08``)
    * - R11
      - A wide rate times a 16-bit elapsed time in one stage needed about 1.33 ns.
      - moderate

@@ -21,4 +21,4 @@ Sign-off
     figures: ... setup_slack_ns=0.020804 hold_slack_ns=0.005925 ...
     fail drop/VDD: 0.59871 % (at most 0.5), 4.19 mV at clkbuf_6_10__f_clk_regs (35.424, 66.15)
 
-The slack check failed only on the hand-off's pending row of slack (``nothing fails under the pending row mre_slice:slack: remove the row``): all of its 36 timing items passed, so this round meets setup (+20.8 ps at SS) and hold (+5.9 ps at FF) at every corner, and the slice's one miss left is the static drop. This round is not the hand-off: the top of r17 integrates the second round, and taking this one would need the top integrated and signed off again, which was not done here. The slice's layout on the frozen outline (runs/r19), with the rounds that it needs, replaces both.
+The slack check failed only on the hand-off's pending row of slack (``nothing fails under the pending row mre_slice:slack: remove the row``): all of its 36 timing items passed, so this round meets setup (+20.8 ps at SS) and hold (+5.9 ps at FF) at every corner, and the slice's one miss left is the static drop. The slice's hand-off was then moved to this round, and the top integrated it and was signed off again (r20).

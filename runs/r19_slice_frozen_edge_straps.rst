@@ -23,3 +23,15 @@ The flow's own timing report of the globally routed database (``make slice-timin
     func fast: setup WNS 508.8 ps, TNS 0.0 ps, hold WNS -4.0 ps
 
 Hold there is the flow's estimate after its repair, which the detailed route and the ECO rounds settle. The pairs cost the global router 11 extra passes to clear its overflow, where the half-pitch grid of r14 kept 30 overflows; the slice is routable with them. It has not been taken through detailed routing, so its drop in sign-off is not yet measured: the 40% cut is ``scripts/ir_probe.tcl``'s comparison before routing (r14). ``runs/slice_frozen_edge_straps_grt.png`` (``make slice-picture PICTURE_STAGE=5_1_grt`` in that clone) shows the placement.
+
+From a clean checkout
+---------------------
+
+``make signoff`` from a clean clone of commit aade5e0, which made this outline and the pairs the flow's defaults, synthesized the slice again from the current RTL: that netlist differs from the one above (which the main build had kept from before the assertion changes after freeze; both have 7,268 registers), and its global route stopped with congestion::
+
+    M2              291184        133947           46.00%             1 /  0 / 135
+    M4              319361         88203           27.62%             1 /  0 / 24
+    Total          1325055        495318           37.38%             2 /  0 / 159
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+Every one of the 150 congested gcells in its report is horizontal, at x = 24 to 34 um and y = 60 to 65 and 110 to 120 um, between the two pairs that stand at 23.0 and 33.9 um beside the second memory column, where the horizontal tracks of M2 and M4 that cross the channel run out beside the pairs' via stacks. The trial above had passed only after 11 extra passes of the global router, so the margin was thin; the pairs at those two places cost the channel its horizontal room. The slice on the frozen outline therefore needs its pairs placed or connected otherwise before its layout (fewer vias to the rails in the channel, or only the pairs whose rows end at a memory and lie outside it), and the rest of that ``make signoff`` run failed with it.

@@ -4,18 +4,18 @@ mre_slice,bench_descriptors_per_cycle,1
 mre_slice,bench_latency_cycles,12
 mre_slice,bench_workload_end_ns,9644.9
 mre_slice,bench_workload_start_ns,7420.9
-mre_slice,cell_area_um2,5643.55
+mre_slice,cell_area_um2,5644.06
 mre_slice,core_area_um2,14192.8
 mre_slice,die_area_um2,14743.3
 mre_slice,excepted_endpoints,0
 mre_slice,exceptions,2
-mre_slice,hold_slack_ns,-0.001184
+mre_slice,hold_slack_ns,0.005925
 mre_slice,period_ns,1.111
-mre_slice,power_mw,60.8992
-mre_slice,setup_slack_ns,0.020672
+mre_slice,power_mw,60.8994
+mre_slice,setup_slack_ns,0.020804
 mre_slice,synth_cells,34827
 mre_slice,timed_endpoints,30302
-mre_slice,wire_length_um,269499
+mre_slice,wire_length_um,269507
 mre_top,bench_copies_per_cycle,4
 mre_top,bench_descriptors_per_cycle,1
 mre_top,bench_latency_cycles,12
@@ -29,7 +29,7 @@ mre_top,exceptions,10
 mre_top,hold_slack_ns,0.004554
 mre_top,max_delays_ns,11.111
 mre_top,period_ns,1.111
-mre_top,power_mw,311.488
+mre_top,power_mw,311.489
 mre_top,setup_slack_ns,0.017865
 mre_top,synth_cells,30242
 mre_top,timed_endpoints,28964
