@@ -35,7 +35,7 @@ The RTL is frozen at commit 8ed4a5a, the last commit that changed `rtl/`. The cl
 ## Known weaknesses
 
 - The slice needed three routing ECO rounds to meet hold and slew (runs/r14, r16, r18): the first routed every signal net again along its old guide and left one hold miss and 26 slew misses, and the second's slew buffer at one driver left hold 1.2 ps short, which the third mended with 7 buffers.
-- Each routing ECO round judges the nets that it changes by placement estimates, so a round can leave a few picoseconds of hold that sign-off's extraction then shows; the top's second round met hold at every corner, and its first did not (runs/r15, runs/r17). A round that routes only changed nets can stop on a pin without an access point (DRT-1231) on an older net; the script lists the net and the next attempt routes it too (runs/r16).
+- Each routing ECO round judges the nets that it changes by placement estimates, so a round can leave a few picoseconds of hold that sign-off's extraction then shows; the top's second round met hold at every corner, and its first did not (runs/r15, runs/r17). A round that routes only changed nets can stop on a pin without an access point (DRT-1231) on an older net; the script lists the net and the next attempt routes it too (runs/r16). The later rounds' placement of a split leaf's second buffer beside the first (`ECO_SPLIT_PLACE = driver`) has not been exercised, since no leaf needed splitting in them.
 - The slice's static drop is 0.60% against its 0.5% share, at a clock buffer at the west end of a row that begins beside the east memory column, 4.4 um from the nearest strap of its rail (runs/r14, the same in r16). Strap pairs at the memories' edges (`SLICE_EDGE_STRAPS = 1`, now the default) cut the drop by 40% in `scripts/ir_probe.tcl`'s comparison before routing and routed with no overflow at global route on the frozen outline with the older netlist, but overflowed there (159) with the netlist of a clean build (runs/r19), so they need placing otherwise; they change the slice's supply pins and are not in the routed hand-off.
 - Sign-off draws each hardened slice's power at one node, which reads 3.50% and 3.38% against the top's 2.5% share, while the top's own cells read 0.86% and 1.12% (runs/r17, as in r12 and r15). This stands as a `tool:` row, and `make ir-cells` stands in for the top's cells.
 - Sign-off's equivalence and RTL checks count the slices' `scan_in` pins, which the scan chains rewire, as 32 differing macro inputs, since `[[inserted]]` takes only the top's own ports; the RTL check also leaves 244 registers undecided, with those pins as the only differences it lists. Both stand as `tool:` rows in `signoff/pending`, and the whole runs of r12, r15 and r17 read the same. The scan shift simulation of the final netlists shows those pins on the chains. A chain order with the top's segments after the slices' chains would leave those pins as the RTL has them, but it changes the plan's scan order.
