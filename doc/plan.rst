@@ -251,6 +251,8 @@ slice, outer half               flow banks and subscriber bank as two facing col
 slice, inner half               input and output registers, counters, configuration
 ==============================  ==========================================================
 
+The slice's east column, between the spine and the inner half, leaves two passages 6.48 um tall, above the profile memory and between its two banks, so that the loop's wires to the inner half need not go round the whole column. The slice's M5 straps stand every 5.4 um a rail, shifted so that rows beginning or ending at a memory lie near a strap, with a single pair of straps where a row end would still be over 1 um from one.
+
 Slice signals route on M1 to M5, with supply pins on M5. Top signals route up to M7. M8 and M9 carry only the chip grid, with a bump of each rail every 50 um on a 16 um pad. The 3% static drop is shared as 0.5% inside a slice and 2.5% at the top.
 
 M8 and M9 are as resistive as M7 (0.4 ohm a square), so the chip grid is dense: each rail has a 1.6 um strap every 6.25 um on M8 and on M9, which puts two or three straps of the pad's rail under every pad, and the pad array is centred on the die. With one strap every 25 um and the array off centre, the top's own cells saw 3.3% on VDD and 7.7% on VSS (runs/r08), and with both changes 0.85% and 1.13% (runs/r12).

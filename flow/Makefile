@@ -15,9 +15,10 @@ TIMING_STAGE ?= 3_place
 OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
 
 # The top's detailed route took 80 minutes for its first pass on four
-# threads, so it has ten. Each count is fixed, since the router repeats
-# its result only at the same count.
-slice_route_cores := 4
+# threads, and the slice's whole route about three hours, so each has ten.
+# Each count is fixed, since the router repeats its result only at the
+# same count.
+slice_route_cores := 10
 top_route_cores := 10
 
 # LEVELS

@@ -29,7 +29,7 @@ export POST_SYNTH_TCL = $(MRE_ROOT)/flow/tcl/setup.tcl
 # area at 56% and 2:1 (scripts/slice_outline.tcl, runs/r07); the die adds a
 # 1.08 um ring. The top is drawn around four slices. The hand-offs of
 # runs/r16 and runs/r17 were built on the earlier 86.4 x 170.64 um slice
-# (SLICE_WIDTH = 86.4, SLICE_HEIGHT = 170.64, SLICE_EDGE_STRAPS = 0).
+# (SLICE_WIDTH = 86.4, SLICE_HEIGHT = 170.64, SLICE_STRAP_OFFSET = 0.3).
 export SLICE_WIDTH ?= 83.808
 export SLICE_HEIGHT ?= 166.32
 export POST_FLOORPLAN_TCL = $(MRE_ROOT)/flow/tcl/scan_insert.tcl

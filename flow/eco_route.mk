@@ -19,11 +19,12 @@ ECO_CLOCK_SLEW ?= 55
 ECO_ROUTE_HALO ?= 0.5
 ECO_CLOCK_DELAY_BUFFER ?= BUFx4_ASAP7_75t_L
 
-# The first round's settings: its last hold buffers are judged at the fast
-# corner alone, and a split leaf's second buffer stands at its sinks'
-# centroid. A later round names its own.
+# The top's first round's settings: its last hold buffers are judged at
+# the fast corner alone, and a split leaf's second buffer stands at its
+# sinks' centroid. Every other round names its own.
 ECO_HOLD_SCENES ?= fast
 ECO_SPLIT_PLACE ?= centroid
+ECO_ROUND2_HOLD_SCENES := fast typical slow
 
 # level, flow variant, source database, sign-off configuration and its -D
 # options, scope, hold margin, clock nets to delay, threads, further
@@ -68,9 +69,12 @@ endef
 # The slice's ECO starts from its threshold-swap ECO. Routing only the
 # changed nets and their neighbours stopped with DRT-1231 on older nets
 # (runs/r10), and routing every net from a new global route moved the clock
-# wires and read worse (runs/r11). So every signal net but the clock tree's
-# is routed again along the global route that the database keeps.
-$(eval $(call eco_route,slice,eco_route,$(slice_eco)/6_final.odb,signoff/mre_slice.toml -D variant=eco,guides,$(ECO_HOLD_MARGIN),,5,$(slice_eco)/6_final.gds,))
+# wires and read worse (runs/r11). The round therefore routed every signal
+# net but the clock tree's again along the database's global route, in
+# 2 h 48 min (runs/r14). Now that a stop on DRT-1231 lists the nets for the
+# next attempt, the first round routes only changed nets, as the later
+# rounds do (runs/r16, runs/r18), and takes their settings.
+$(eval $(call eco_route,slice,eco_route,$(slice_eco)/6_final.odb,signoff/mre_slice.toml -D variant=eco,changed,$(ECO_HOLD_MARGIN),,8,$(slice_eco)/6_final.gds,,$(ECO_ROUND2_HOLD_SCENES),driver))
 
 # SLICE ECO VIEWS
 # Views of a slice ECO, one corner a tool run: the threshold-swap ECO's,
@@ -144,7 +148,6 @@ $(eval $(call eco_route,top,eco_route,$(top_eco_grid)/6_final.odb,signoff/mre_to
 # sign-off's extraction of it, routes again only the nets that it changes
 # and their neighbours, places the last hold buffers for every corner, and
 # puts any split leaf's second buffer beside the first.
-ECO_ROUND2_HOLD_SCENES := fast typical slow
 $(eval $(call eco_route,slice,eco_route2,$(slice_eco_route)/6_final.odb,signoff/mre_slice.toml -D variant=eco_route,changed,$(ECO_HOLD_MARGIN),,5,$(slice_eco_route)/6_final.gds,,$(ECO_ROUND2_HOLD_SCENES),driver))
 
 # The slice's second round met slew, and its slew buffer at one driver

@@ -72,7 +72,7 @@ Flat timing, clock report and floorplan figures (``make flat-timing``, ``make cl
 
 ``scripts/flat_timing.sh`` times the top netlist with four copies of the slice netlist in sta, each copy with its own SPEF, in both modes at SS and FF, one corner per run. ``scripts/clock_report.sh`` gives register and memory clock arrival, skew and insertion delay per level and flat. ``scripts/floorplan_figures.tcl`` gives slice utilization, channel widths and the SLVT share, and ``scripts/floorplan_figures_bench.sh`` reads the bench's figures. Bad inputs, each exiting 1:
 
-- flat timing: the slice's ``FF.spef`` removed (``FAIL no file``), a top netlist without ``u_slice2`` (``FAIL u_slice2 is not linked to the slice's netlist``), the slice's SPEF given as the top's (``163024 lines with an error or a name not found``), placement estimates given as extracted SPEF (``183 driven nets have no extracted parasitics``), a 45 s time-out
+- flat timing: the slice's ``FF.spef`` removed (``FAIL no file``), a top netlist without ``u_slice2`` (``FAIL u_slice2 is not linked to the slice's netlist``), the slice's SPEF given as the top's (``163024 lines with an error or a name not found``), placement estimates given as extracted SPEF (``183 driven nets have no extracted parasitics``), a 45 s time-out, the port budgets counted from the flat mean arrival again in a scratch copy (``FAIL the port budgets of clk count from u_slice0/u_flow_age/age[149]$_SDFF_PP1_/CLK, which is not a register of the top``, with the old -11.6 ps at FF), and an SDC that sets its port delays without a reference pin (``FAIL the SDC chose no reference pin for the port budgets``)
 - clock report: a missing SPEF (``FAIL 2 of 6 sta runs made``), a database without a tree (``FAIL no clock tree at mre_slice``)
 - floorplan figures: 12,000 slice cells swapped to SLVT (``SLVT is 50.7% ... above 35%``), ``u_slice0`` moved 5 um north (``channel of 14.98 um``), two list banks overlapping, a database before placement
 - bench figures: a malformed ``FIGURE`` line, a missing latency line, a latency of 14, a failing run, a missing log

@@ -51,23 +51,76 @@ if {$parasitics eq "extracted" && [llength $loaded] + $partial > 0} {
 
 # CONSTRAINTS
 # The top's SDC of the mode is read as sign-off reads it. Once the trees
-# are built the clocks are propagated first, so that port budgets count
-# from the mean arrival at every register, the slices' included.
+# are built the clocks are propagated first.
 if {$clocks eq "propagated"} {
   set ::clock_tree_built 1
 }
 set sdc $root/constraints/mre_top.$mode.sdc
 require $sdc
+
+# The SDC counts the port budgets from the register nearest the mean clock
+# arrival. The ports are budgeted against the top as integrated, the way the
+# top's sign-off times it with the slices and memories as abstracts, so
+# all_registers gives only the top's own registers while the SDC is read.
+# Flat, the slices' 29,000 registers pull that reference 40 to 75 ps early,
+# and every input hold budget with it.
+proc top_register {pin} {
+  if {[lindex [split [get_full_name $pin] /] 0] in $::slices} {
+    return 0
+  }
+  return [expr {![get_property [get_property [$pin instance] liberty_cell] is_memory]}]
+}
+
+rename ::sta::all_registers ::sta::flat_all_registers
+proc ::sta::all_registers {args} {
+  set found [::sta::flat_all_registers {*}$args]
+  if {"-clock_pins" ni $args} {
+    return $found
+  }
+  return [lmap pin $found { if {![top_register $pin]} continue; set pin }]
+}
 reading [file tail $sdc] [list read_sdc $sdc]
 if {$clocks eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
+set top_latencies [expr {$clocks eq "propagated" ? [::clock_arrival::latencies] : {}}]
+rename ::sta::all_registers {}
+rename ::sta::flat_all_registers ::sta::all_registers
 
 # Only the top's SDC is read, so the slices' memories get here the 10%
 # derate that the slice's own SDC gives them for a typical-only view.
 set slice_memories [get_lib_cells {*/fakeregfile_128x64 */fakeram7_128x64}]
 set_timing_derate -early 0.90 -cell_delay $slice_memories
 set_timing_derate -late 1.10 -cell_delay $slice_memories
+
+# PORT BUDGET REFERENCE
+proc mean_latency {latencies clock} {
+  if {![dict exists $latencies $clock]} {
+    return [list 0 0.0]
+  }
+  set times [lmap corners [dict values [dict get $latencies $clock]] { lindex $corners 1 }]
+  return [list [llength $times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+}
+
+if {$clocks eq "propagated"} {
+  if {![array exists ::clock_arrival::chosen] || ![array size ::clock_arrival::chosen]} {
+    fail "the SDC chose no reference pin for the port budgets"
+  } else {
+    set every_latency [::clock_arrival::latencies]
+  }
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    regexp {^([^,]+),(.*)$} $key -> clock label
+    set pin $::clock_arrival::chosen($key)
+    lassign [mean_latency $top_latencies $clock] top_count top_mean
+    lassign [mean_latency $every_latency $clock] every_count every_mean
+    set arrival [lindex [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] $clock] 1]
+    puts [format "port budget reference of %s: %s at %s ps, mean %s ps over %d top registers, %s ps over all %d" \
+            $clock $label [ps $arrival] [ps $top_mean] $top_count [ps $every_mean] $every_count]
+    if {![top_register $pin]} {
+      fail "the port budgets of $clock count from $label, which is not a register of the top"
+    }
+  }
+}
 
 # UNCLOCKED REGISTERS AND UNCONSTRAINED ENDPOINTS
 sta::redirect_string_begin

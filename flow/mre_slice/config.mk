@@ -19,13 +19,12 @@ export MACRO_PLACEMENT_TCL = $(MRE_ROOT)/flow/tcl/macros_slice.tcl
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
 export PDN_TCL = $(MRE_ROOT)/flow/tcl/pdn_slice.tcl
-# M5 strap pitch of each rail, and strap pairs at the memories' edges
-# (flow/tcl/pdn_slice.tcl). A pitch of 2.7 um overflowed at global route
-# on the frozen outline (runs/r14); the pairs at 5.4 um routed there with
-# no overflow on an older netlist, and overflowed (159, beside the second
-# memory column) on the netlist of a clean build (runs/r19).
+# M5 strap pitch and offset of each rail (flow/tcl/pdn_slice.tcl). A pitch
+# of 2.7 um overflowed at global route on the frozen outline (runs/r14), and
+# so did strap pairs added at the memory edges (runs/r19).
 export SLICE_STRAP_PITCH ?= 5.4
-export SLICE_EDGE_STRAPS ?= 1
+export SLICE_STRAP_OFFSET ?= auto
+export SLICE_ROW_END_LIMIT ?= 1.0
 export MAX_ROUTING_LAYER = M5
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5

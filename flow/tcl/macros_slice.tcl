@@ -37,9 +37,17 @@ place_macro -macro_name [lindex $flow_banks 0] -location [list $west_column $bot
 place_macro -macro_name [lindex $flow_banks 1] -location [list $west_column [expr {$bottom + $bank_step}]] -orientation MY
 place_macro -macro_name $subscriber_bank -location [list $west_column [expr {$bottom + 2 * $bank_step}]] -orientation MY
 
+# The east column stands between the spine and the inner half, so the
+# loop's wires to the inner half cross it. Passages above the profile
+# memory and between the two banks give them room, where a closed column
+# sent global route across the memories (runs/r21).
+set passage 6.48
+set profile_height [expr {[[[$block findInst [lindex $profiles 0]] getMaster] getHeight] / $units}]
+set lower_bank [expr {$bottom + $profile_height + $passage}]
+set upper_bank [expr {$lower_bank + $bank_step + $passage}]
 place_macro -macro_name $profiles -location [list $east_column $bottom] -orientation R0
-place_macro -macro_name [lindex $flow_banks 2] -location [list $east_column [expr {$bottom + 23.76}]] -orientation R0
-place_macro -macro_name [lindex $flow_banks 3] -location [list $east_column [expr {$bottom + 23.76 + $bank_step}]] -orientation R0
+place_macro -macro_name [lindex $flow_banks 2] -location [list $east_column $lower_bank] -orientation R0
+place_macro -macro_name [lindex $flow_banks 3] -location [list $east_column $upper_bank] -orientation R0
 
 foreach name [concat $flow_banks $subscriber_bank $profiles] {
   [$block findInst $name] setPlacementStatus FIRM
