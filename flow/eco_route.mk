@@ -19,18 +19,18 @@ ECO_CLOCK_SLEW ?= 55
 ECO_ROUTE_HALO ?= 0.5
 ECO_CLOCK_DELAY_BUFFER ?= BUFx4_ASAP7_75t_L
 
-# The top's first round's settings: its last hold buffers are judged at
-# the fast corner alone, and a split leaf's second buffer stands at its
-# sinks' centroid. Every other round names its own.
-ECO_HOLD_SCENES ?= fast
-ECO_SPLIT_PLACE ?= centroid
-ECO_ROUND2_HOLD_SCENES := fast typical slow
+# The last hold buffers are judged at every corner, and a split leaf's
+# second buffer stands beside the first. The top's first round of runs/r15
+# judged them at FF alone and put that buffer at its sinks' centroid
+# (fast, centroid), which left hold misses at the split leaves' registers.
+ECO_HOLD_SCENES ?= fast typical slow
+ECO_SPLIT_PLACE ?= driver
 
 # level, flow variant, source database, sign-off configuration and its -D
 # options, scope, hold margin, clock nets to delay, threads, further
 # prerequisites, the flow's variables for the views that the level
 # integrates, the corners of the last hold buffers, and the split leaves'
-# placement (the last two default to the first round's). The first round's
+# placement (the last two default to the settings above). The first round's
 # parasitics keep their folder's older name.
 define eco_route
 $(1)_$(2) := $($(1)_work)/results/asap7/mre_$(1)/$(2)
@@ -74,7 +74,7 @@ endef
 # 2 h 48 min (runs/r14). Now that a stop on DRT-1231 lists the nets for the
 # next attempt, the first round routes only changed nets, as the later
 # rounds do (runs/r16, runs/r18), and takes their settings.
-$(eval $(call eco_route,slice,eco_route,$(slice_eco)/6_final.odb,signoff/mre_slice.toml -D variant=eco,changed,$(ECO_HOLD_MARGIN),,8,$(slice_eco)/6_final.gds,,$(ECO_ROUND2_HOLD_SCENES),driver))
+$(eval $(call eco_route,slice,eco_route,$(slice_eco)/6_final.odb,signoff/mre_slice.toml -D variant=eco,changed,$(ECO_HOLD_MARGIN),,8,$(slice_eco)/6_final.gds,))
 
 # SLICE ECO VIEWS
 # Views of a slice ECO, one corner a tool run: the threshold-swap ECO's,
@@ -133,11 +133,16 @@ top-eco-grid: $(top_eco_grid)/6_final.gds
 # merges the slice's hand-off, its threshold-swap ECO, whose abstract is the
 # routed slice's, so that the top's database needs no change for it. Lane
 # 0's gated clock is delayed, since its port registers come 61.4 ps before
-# the mean at SS against the 55.6 ps that sign-off allows (runs/r08).
+# the mean at SS against the 55.6 ps that sign-off allows (runs/r08). The
+# round routed every signal net again along its guides (runs/r15); like the
+# slice's first round it now routes only the nets that it changes and their
+# neighbours, and takes the later rounds' hold corners and split-leaf
+# placement, since the first round's split leaves at their sinks' centroid
+# left hold misses at FF (runs/r15, runs/r17).
 TOP_ECO_HOLD_MARGIN ?= 8
 TOP_ECO_CLOCK_DELAY ?= u_lane0/gated_clk
 top_eco_route_cores := 10
-$(eval $(call eco_route,top,eco_route,$(top_eco_grid)/6_final.odb,signoff/mre_top.toml -D top_variant=eco_grid -D slice_stage=eco -D slice_variant=eco,guides,$(TOP_ECO_HOLD_MARGIN),$(TOP_ECO_CLOCK_DELAY),$(top_eco_route_cores),$(slice_eco_view_files) $(top_eco_grid)/6_final.gds,SLICE_VIEWS=$(slice_eco_views) SLICE_GDS=$(slice_eco)/6_final.gds,))
+$(eval $(call eco_route,top,eco_route,$(top_eco_grid)/6_final.odb,signoff/mre_top.toml -D top_variant=eco_grid -D slice_stage=eco -D slice_variant=eco,changed,$(TOP_ECO_HOLD_MARGIN),$(TOP_ECO_CLOCK_DELAY),$(top_eco_route_cores),$(slice_eco_view_files) $(top_eco_grid)/6_final.gds,SLICE_VIEWS=$(slice_eco_views) SLICE_GDS=$(slice_eco)/6_final.gds))
 
 # SECOND ROUNDS
 # The first rounds judged the nets that they routed again by placement
@@ -148,13 +153,13 @@ $(eval $(call eco_route,top,eco_route,$(top_eco_grid)/6_final.odb,signoff/mre_to
 # sign-off's extraction of it, routes again only the nets that it changes
 # and their neighbours, places the last hold buffers for every corner, and
 # puts any split leaf's second buffer beside the first.
-$(eval $(call eco_route,slice,eco_route2,$(slice_eco_route)/6_final.odb,signoff/mre_slice.toml -D variant=eco_route,changed,$(ECO_HOLD_MARGIN),,5,$(slice_eco_route)/6_final.gds,,$(ECO_ROUND2_HOLD_SCENES),driver))
+$(eval $(call eco_route,slice,eco_route2,$(slice_eco_route)/6_final.odb,signoff/mre_slice.toml -D variant=eco_route,changed,$(ECO_HOLD_MARGIN),,5,$(slice_eco_route)/6_final.gds,))
 
 # The slice's second round met slew, and its slew buffer at one driver
 # left hold 1.2 ps short at one endpoint (sub_state[11] to
 # memory_tokens[111], runs/r16), after the round had judged the buffer's
 # new net by placement: a third round mended it (runs/r18).
-$(eval $(call eco_route,slice,eco_route3,$(slice_eco_route2)/6_final.odb,signoff/mre_slice.toml -D variant=eco_route2,changed,$(ECO_HOLD_MARGIN),,5,$(slice_eco_route2)/6_final.gds,,$(ECO_ROUND2_HOLD_SCENES),driver))
+$(eval $(call eco_route,slice,eco_route3,$(slice_eco_route2)/6_final.odb,signoff/mre_slice.toml -D variant=eco_route2,changed,$(ECO_HOLD_MARGIN),,5,$(slice_eco_route2)/6_final.gds,))
 
 # TOP INTEGRATION
 # The top's routing ECO is timed with the slice's threshold-swap ECO. Both
@@ -191,7 +196,7 @@ top-integrate: $(top_integrated)/6_final.gds
 
 # The top's second round starts from that, timed with the same slice, and
 # integrates the slice's hand-off.
-$(eval $(call eco_route,top,eco_route2,$(top_integrated)/6_final.odb,signoff/mre_top.toml -D top_variant=final -D slice_stage=eco_route -D slice_variant=eco_route,changed,$(TOP_ECO_HOLD_MARGIN),,$(top_eco_route_cores),$(addprefix $(slice_work)/views/eco_route/,$(slice_view_names)) $(top_integrated)/6_final.gds,SLICE_VIEWS=$(slice_work)/views/eco_route SLICE_GDS=$(slice_eco_route)/6_final.gds,$(ECO_ROUND2_HOLD_SCENES),driver))
+$(eval $(call eco_route,top,eco_route2,$(top_integrated)/6_final.odb,signoff/mre_top.toml -D top_variant=final -D slice_stage=eco_route -D slice_variant=eco_route,changed,$(TOP_ECO_HOLD_MARGIN),,$(top_eco_route_cores),$(addprefix $(slice_work)/views/eco_route/,$(slice_view_names)) $(top_integrated)/6_final.gds,SLICE_VIEWS=$(slice_work)/views/eco_route SLICE_GDS=$(slice_eco_route)/6_final.gds))
 $(eval $(call top_integrate,final2,eco_route2,eco_route2))
 
 # The same top with the slice's third round, which met hold (runs/r18),

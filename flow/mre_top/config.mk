@@ -43,5 +43,14 @@ export SCAN_BLOCK_ORDER = u_slice1 u_slice2 u_slice3 u_slice0
 # each change (flow/tcl/scan_stitch.tcl).
 export SCAN_LOCKUP = DLLx1_ASAP7_75t_L
 
+# CLOCK TREE
+# The tree builder clustered the slices' clock pins with the clock gates in
+# groups of four across the whole die, so one leaf drove slices 2 and 3
+# over 45.5 fF of wire and their root buffers saw 181 ps of slew at FF.
+# The derate on that shared wire cost 8.6 ps of hold inside a slice in
+# flat timing. Macro sinks now cluster only within 20 um.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
+  -macro_clustering_size 4 -macro_clustering_max_diameter 20
+
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(MRE_ROOT)/flow/tcl/global_route_top.tcl
