@@ -63,7 +63,7 @@ Runs named ``test=...`` are runs of the top-level testbench, listed in ``designs
      - About 135 mW on the die gave about 4% static drop at the top with one source point a bump.
      - serious
      - 0.5% of the drop in the slice and 2.5% at the top; a bump every 50 um on a 16 um pad, fed at the M9 points under each pad. The top's M8 and M9 carry a strap of each rail every 6.25 um.
-     - sign-off's drop check: the slice reads 0.60% against its 0.5% share (``runs/r06``, and the same on its routing ECO rounds, ``runs/r14``, ``runs/r16`` and ``runs/r20``), a miss, at a row end beside a memory that is fed from one side; a trial grid with strap pairs at the memories' edges read 40% less drop before routing (``runs/r14``), routed with no overflow at global route on the frozen outline with an older netlist but overflowed with a clean build's (``runs/r19``), is now the flow's default and needs placing otherwise before the slice's layout on that outline; the top reads 3.50% and 3.38%, all of it at the single node where the command draws each slice's power, and 0.86% and 1.12% on its own cells (``runs/r12``, and the same in ``runs/r17`` and ``runs/r20``; 6.85% and 9.73% with a strap every 25 um, ``runs/r08``)
+     - sign-off's drop check: on the frozen outline, with passages through the east memory column and the strap grid shifted to the memory edges (``runs/r21``), the slice reads 0.36% and passes (``runs/r22``; 0.60% on the earlier grid, ``runs/r20``), and the top reads 1.57% against its 2.5% share and passes (``runs/r23``; 3.50% on the earlier outline, ``runs/r20``)
    * - R11
      - A wide rate times a 16-bit elapsed time in one stage needed about 1.33 ns.
      - moderate
@@ -73,7 +73,7 @@ Runs named ``test=...`` are runs of the top-level testbench, listed in ``designs
      - A 64 x 129 um slice leaves too little room once scan flops, hold buffers and growth to routing are counted.
      - moderate
      - Size the outline from the scan netlist plus hold buffers, times about 1.15, and fix it at RTL freeze.
-     - the outline derived from the 4-class scan netlist and the utilization check at placement (``runs/r02``), then the outline at 56% of the routed cell area, taken to global route at the slice (``runs/r07``) and at the top (``runs/r09``)
+     - the outline derived from the 4-class scan netlist and the utilization check at placement (``runs/r02``), then the outline at 56% of the routed cell area, taken to global route (``runs/r07``, ``runs/r09``) and to GDS at both levels, where the slice's hand-off reads 55.4% (``runs/r22``, ``runs/r23``)
    * - S1
      - The plan's age advanced every quarter of the profile's wrap, but the profile is known only after the state and profile reads, so 512 flip-flop ages cannot follow it. With a common tick, a 64 kb/s flow gets a free 1 MB after 1.2 ms; with a slow tick a 10 Gb/s flow's stamp wraps and its packets are dropped.
      - serious

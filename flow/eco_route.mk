@@ -93,11 +93,11 @@ slice_eco_views := $(slice_work)/views/eco
 slice_eco_view_files := $(addprefix $(slice_eco_views)/,$(slice_view_names))
 
 # SLICE HAND-OFF
-# The slice's hand-off is the flow variant named here: the third round of
-# its routing ECO (runs/r18, runs/r20), after the second had left one hold
-# miss of 1.2 ps (runs/r16) and the first one hold miss and 26 slew misses
-# (runs/r14).
-SLICE_HANDOFF ?= eco_route3
+# The slice's hand-off is the flow variant named here: the second round of
+# its routing ECO. On the frozen outline the first round left hold 0.8 ps
+# short at one endpoint, which the second mended (runs/r22). The slice of
+# runs/r20, on the earlier outline, needed the third.
+SLICE_HANDOFF ?= eco_route2
 slice_final := $(slice_work)/results/asap7/mre_slice/$(SLICE_HANDOFF)
 slice_final_views := $(slice_work)/views/$(SLICE_HANDOFF)
 slice_final_view_files := $(addprefix $(slice_final_views)/,$(slice_view_names))

@@ -4,33 +4,33 @@ mre_slice,bench_descriptors_per_cycle,1
 mre_slice,bench_latency_cycles,12
 mre_slice,bench_workload_end_ns,9644.9
 mre_slice,bench_workload_start_ns,7420.9
-mre_slice,cell_area_um2,5644.06
-mre_slice,core_area_um2,14192.8
-mre_slice,die_area_um2,14743.3
+mre_slice,cell_area_um2,5583.63
+mre_slice,core_area_um2,13403.3
+mre_slice,die_area_um2,13938.9
 mre_slice,excepted_endpoints,0
 mre_slice,exceptions,2
-mre_slice,hold_slack_ns,0.005925
+mre_slice,hold_slack_ns,0.00466
 mre_slice,period_ns,1.111
-mre_slice,power_mw,60.8994
-mre_slice,setup_slack_ns,0.020804
-mre_slice,synth_cells,34827
+mre_slice,power_mw,60.8523
+mre_slice,setup_slack_ns,0.112012
+mre_slice,synth_cells,34858
 mre_slice,timed_endpoints,30302
-mre_slice,wire_length_um,269507
+mre_slice,wire_length_um,250464
 mre_top,bench_copies_per_cycle,4
 mre_top,bench_descriptors_per_cycle,1
 mre_top,bench_latency_cycles,12
 mre_top,bench_workload_end_ns,9644.9
 mre_top,bench_workload_start_ns,7420.9
-mre_top,cell_area_um2,5201.47
-mre_top,core_area_um2,90979.5
-mre_top,die_area_um2,92313.8
+mre_top,cell_area_um2,5167.75
+mre_top,core_area_um2,86962.8
+mre_top,die_area_um2,88267
 mre_top,excepted_endpoints,352
 mre_top,exceptions,10
-mre_top,hold_slack_ns,0.004554
+mre_top,hold_slack_ns,-0.009277
 mre_top,max_delays_ns,11.111
 mre_top,period_ns,1.111
-mre_top,power_mw,311.489
-mre_top,setup_slack_ns,0.017865
+mre_top,power_mw,67.6195
+mre_top,setup_slack_ns,0.038272
 mre_top,synth_cells,30242
-mre_top,timed_endpoints,28964
-mre_top,wire_length_um,355374
+mre_top,timed_endpoints,28962
+mre_top,wire_length_um,354626
