@@ -32,7 +32,7 @@ top_results := $(top_work)/results/asap7/mre_top/base
 # views from placement never stand in for the routed ones.
 slice_views := $(slice_work)/views/$(SLICE_STAGE)
 
-orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$($(1)_config) WORK_HOME=$($(1)_work) MRE_ROOT=$(MRE_ROOT) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
   RTL_ROOT=$(abspath $(RTL_ROOT)) SLICE_UNITS='$(abspath $(SLICE_UNITS))' TOP_UNITS='$(abspath $(TOP_UNITS))' \
@@ -158,6 +158,9 @@ slice_view_files := $(slice_views)/mre_slice.lef $(slice_views)/mre_slice_slow.l
 $(eval $(call stages,slice,))
 $(eval $(call stages,top,$(slice_view_files)))
 
+# The top's GDS merges the routed slice's.
+$(top_results)/6_final.gds: $(slice_results)/6_final.gds
+
 # SLICE ECO
 # The routed slice's last setup misses, as sign-off's run on the routed
 # database finds them in its parasitics, are mended by threshold swaps
@@ -218,14 +221,16 @@ $(top_views)/mre_top.lef: $(top_views)/mre_top_slow.lib
 
 # HAND-OFF
 # GDS, abstract, Liberty by corner, netlist, parasitics and constraints of
-# each level's hand-off variant (SLICE_HANDOFF, TOP_HANDOFF).
+# each level's hand-off variant (SLICE_HANDOFF, TOP_HANDOFF). The slice's
+# ECO rounds run beside the top's layout, two jobs at a time, and every
+# flow run is serial in itself (-j1 in orfs), since the flow's do- targets
+# must run in the order given.
 handoff := $(BUILD)/handoff
+HANDOFF_JOBS ?= 2
 
 .PHONY: handoff
 handoff:
-	$(MAKE) slice-gds
-	$(MAKE) SLICE_STAGE=6_final slice-views slice-final-views
-	$(MAKE) SLICE_STAGE=6_final $(top_final)/6_final.gds $(top_view_files)
+	$(MAKE) -j$(HANDOFF_JOBS) SLICE_STAGE=6_final slice-views slice-final-views $(top_final)/6_final.gds $(top_view_files)
 	rm -rf $(handoff)
 	mkdir -p $(handoff)/mre_slice $(handoff)/mre_top
 	cp $(slice_final)/6_final.gds $(slice_final)/6_final.v $(slice_final)/6_final.spef $(handoff)/mre_slice/

@@ -25,15 +25,20 @@ step layout make handoff
 
 # SIGN-OFF
 # Each level's last ECO, the slice first: the top's check of levels reads
-# the slice's run from build/signoff.
-step slice_signoff signoff run signoff/mre_slice.toml --out build/signoff/mre_slice
-step top_signoff signoff run signoff/mre_top.toml --out build/signoff/mre_top
+# the slice's run from build/signoff. The simulations need neither run and
+# go beside them; the measurements read the top's run.
+{
+  step slice_signoff signoff run signoff/mre_slice.toml --out build/signoff/mre_slice
+  step top_signoff signoff run signoff/mre_top.toml --out build/signoff/mre_top
+} &
+signoff_runs=$!
 
 # OWN CHECKS
 step macros tclsh scripts/check_macros.tcl $slice_final.v $top_final.v
 step scan_shift_slice make scan-shift-slice
 step scan_shift_top make scan-shift-top
 step reset_simulation make reset-simulation
+wait $signoff_runs
 step flat_timing make flat-timing
 step clock_report make clock-report
 step floorplan_figures make floorplan-figures
