@@ -187,6 +187,10 @@ $(slice_eco)/6_final.gds: $(slice_results)/6_final.gds $(slice_work)/stamps/eco 
 	  RUN_SCRIPT=$(MRE_ROOT)/flow/tcl/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	+$(call orfs,slice) FLOW_VARIANT=eco do-6_report do-gds
 
+# A later stage starts from the database that the GDS is written from.
+$(slice_eco)/6_final.odb: $(slice_eco)/6_final.gds
+	@test -f $@
+
 .PHONY: slice-eco
 slice-eco: $(slice_eco)/6_final.gds
 

@@ -62,6 +62,9 @@ $$($(1)_$(2))/6_final.gds: $(3) $$($(1)_$(2)_spefs) $($(1)_work)/stamps/$(2) $(9
 	done
 	+$$(call orfs,$(1)) FLOW_VARIANT=$(2) $(10) do-6_report do-gds
 
+$$($(1)_$(2))/6_final.odb: $$($(1)_$(2))/6_final.gds
+	@test -f $$@
+
 .PHONY: $(1)-$(subst _,-,$(2))
 $(1)-$(subst _,-,$(2)): $$($(1)_$(2))/6_final.gds
 endef
@@ -126,6 +129,9 @@ $(top_eco_grid)/6_final.gds: $(top_results)/6_final.gds $(top_work)/stamps/eco_g
 	  RUN_SCRIPT=$(MRE_ROOT)/flow/tcl/eco_grid.tcl RUN_LOG_NAME_STEM=6_0_eco_grid run
 	+$(top_final_orfs) do-6_report do-gds
 
+$(top_eco_grid)/6_final.odb: $(top_eco_grid)/6_final.gds
+	@test -f $@
+
 .PHONY: top-eco-grid
 top-eco-grid: $(top_eco_grid)/6_final.gds
 
@@ -182,6 +188,9 @@ $$(top_integrated_$(1))/6_final.gds: $$(top_$(2))/6_final.gds $(slice_eco_view_f
 	cp $$(top_$(2))/6_1_fill.odb $$(top_$(2))/6_1_fill.sdc $$(top_$(2))/6_final.sdc $$(top_integrated_$(1))/
 	+$$(call orfs,top) FLOW_VARIANT=$(1) SLICE_VIEWS=$$(top_slice_views_$(1)) SLICE_GDS=$$(top_slice_gds_$(1)) \
 	  do-6_report do-gds
+
+$$(top_integrated_$(1))/6_final.odb: $$(top_integrated_$(1))/6_final.gds
+	@test -f $$@
 
 .PHONY: top-integrate-$(1)
 top-integrate-$(1): $$(top_integrated_$(1))/6_final.gds
