@@ -29,9 +29,10 @@ ECO_SPLIT_PLACE ?= driver
 # level, flow variant, source database, sign-off configuration and its -D
 # options, scope, hold margin, clock nets to delay, threads, further
 # prerequisites, the flow's variables for the views that the level
-# integrates, the corners of the last hold buffers, and the split leaves'
-# placement (the last two default to the settings above). The first round's
-# parasitics keep their folder's older name.
+# integrates, the corners of the last hold buffers, the split leaves'
+# placement (these two default to the settings above), and the port skew
+# in ps beyond which port registers' clocks are delayed (none if empty).
+# The first round's parasitics keep their folder's older name.
 define eco_route
 $(1)_$(2) := $($(1)_work)/results/asap7/mre_$(1)/$(2)
 $(1)_$(2)_spef_dir := $(BUILD)/signoff/mre_$(1)_$(if $(filter eco_route,$(2)),eco,$(2))_spef/parasitics
@@ -41,7 +42,7 @@ $(1)_$(2)_settings := ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SLEW_BUFFER=$(ECO_S
   ECO_SETUP_FLOOR=$(ECO_SETUP_FLOOR) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_ROUTE_HALO=$(ECO_ROUTE_HALO) \
   ECO_ROUTE_SCOPE=$(5) ECO_CLOCK_DELAY='$(7)' ECO_CLOCK_DELAY_BUFFER=$(ECO_CLOCK_DELAY_BUFFER) \
   ECO_HOLD_SCENES='$(or $(11),$(ECO_HOLD_SCENES))' ECO_SPLIT_PLACE=$(or $(12),$(ECO_SPLIT_PLACE)) \
-  ECO_NAME_PREFIX=$(if $(filter eco_route,$(2)),,$(2)_)
+  ECO_PORT_SKEW='$(13)' ECO_NAME_PREFIX=$(if $(filter eco_route,$(2)),,$(2)_)
 
 $$($(1)_$(2)_spefs) &: $(3)
 	signoff run $(4) --only parasitics --out $$(dir $$($(1)_$(2)_spef_dir))
@@ -137,18 +138,22 @@ top-eco-grid: $(top_eco_grid)/6_final.gds
 
 # The top's hold misses lie on paths out of the slices. The ECO times and
 # merges the slice's hand-off, its threshold-swap ECO, whose abstract is the
-# routed slice's, so that the top's database needs no change for it. Lane
-# 0's gated clock is delayed, since its port registers come 61.4 ps before
-# the mean at SS against the 55.6 ps that sign-off allows (runs/r08). The
-# round routed every signal net again along its guides (runs/r15); like the
+# routed slice's, so that the top's database needs no change for it. On
+# the earlier outline lane 0's gated clock was named for a delay, since its
+# port registers came 61.4 ps before the mean at SS against the 55.6 ps
+# that sign-off allows (runs/r08). On the frozen outline the early ones
+# were ingress entries, 95.6 ps before it (runs/r23), so the round now
+# finds the early port registers itself and delays them alone, to within
+# TOP_ECO_PORT_SKEW of the mean. The round routed every signal net again along its guides (runs/r15); like the
 # slice's first round it now routes only the nets that it changes and their
 # neighbours, and takes the later rounds' hold corners and split-leaf
 # placement, since the first round's split leaves at their sinks' centroid
 # left hold misses at FF (runs/r15, runs/r17).
 TOP_ECO_HOLD_MARGIN ?= 8
-TOP_ECO_CLOCK_DELAY ?= u_lane0/gated_clk
+TOP_ECO_CLOCK_DELAY ?=
+TOP_ECO_PORT_SKEW ?= 40
 top_eco_route_cores := 10
-$(eval $(call eco_route,top,eco_route,$(top_eco_grid)/6_final.odb,signoff/mre_top.toml -D top_variant=eco_grid -D slice_stage=eco -D slice_variant=eco,changed,$(TOP_ECO_HOLD_MARGIN),$(TOP_ECO_CLOCK_DELAY),$(top_eco_route_cores),$(slice_eco_view_files) $(top_eco_grid)/6_final.gds,SLICE_VIEWS=$(slice_eco_views) SLICE_GDS=$(slice_eco)/6_final.gds))
+$(eval $(call eco_route,top,eco_route,$(top_eco_grid)/6_final.odb,signoff/mre_top.toml -D top_variant=eco_grid -D slice_stage=eco -D slice_variant=eco,changed,$(TOP_ECO_HOLD_MARGIN),$(TOP_ECO_CLOCK_DELAY),$(top_eco_route_cores),$(slice_eco_view_files) $(top_eco_grid)/6_final.gds,SLICE_VIEWS=$(slice_eco_views) SLICE_GDS=$(slice_eco)/6_final.gds,,,$(TOP_ECO_PORT_SKEW)))
 
 # SECOND ROUNDS
 # The first rounds judged the nets that they routed again by placement
@@ -205,7 +210,7 @@ top-integrate: $(top_integrated)/6_final.gds
 
 # The top's second round starts from that, timed with the same slice, and
 # integrates the slice's hand-off.
-$(eval $(call eco_route,top,eco_route2,$(top_integrated)/6_final.odb,signoff/mre_top.toml -D top_variant=final -D slice_stage=eco_route -D slice_variant=eco_route,changed,$(TOP_ECO_HOLD_MARGIN),,$(top_eco_route_cores),$(addprefix $(slice_work)/views/eco_route/,$(slice_view_names)) $(top_integrated)/6_final.gds,SLICE_VIEWS=$(slice_work)/views/eco_route SLICE_GDS=$(slice_eco_route)/6_final.gds))
+$(eval $(call eco_route,top,eco_route2,$(top_integrated)/6_final.odb,signoff/mre_top.toml -D top_variant=final -D slice_stage=eco_route -D slice_variant=eco_route,changed,$(TOP_ECO_HOLD_MARGIN),,$(top_eco_route_cores),$(addprefix $(slice_work)/views/eco_route/,$(slice_view_names)) $(top_integrated)/6_final.gds,SLICE_VIEWS=$(slice_work)/views/eco_route SLICE_GDS=$(slice_eco_route)/6_final.gds,,,$(TOP_ECO_PORT_SKEW)))
 $(eval $(call top_integrate,final2,eco_route2,eco_route2))
 
 # The same top with the slice's third round, which met hold (runs/r18),

@@ -164,6 +164,101 @@ foreach name $::env(ECO_CLOCK_DELAY) {
   puts "eco_route: $name delayed by a buffer before its [llength $loads] loads"
 }
 
+# PORT SKEW
+# Registers on clk's port paths that are clocked more than ECO_PORT_SKEW ps
+# before the mean of them all at SS move to a buffer of their own beside
+# their leaf's driver, and a further buffer follows while any stays early.
+# The constraints count port delays from that mean, and sign-off allows
+# 5% of the period around it.
+proc clk_arrival {iterm} {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set found ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop} [$path tag] -> clock] && $clock eq "clk"} {
+      set time [$path arrival]
+      if {$found eq "" || $time > $found} {
+        set found $time
+      }
+    }
+  }
+  $paths finish
+  return $found
+}
+
+proc port_register_clocks {} {
+  set pins [concat [get_fanout -from [get_ports {desc_valid desc_data* enq*_ready}] -endpoints_only -flat] \
+    [get_fanin -to [get_ports {desc_ready* enq*_valid enq*_data*}] -startpoints_only -flat]]
+  set clocks [dict create]
+  foreach pin $pins {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq ""} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        dict set clocks [$inst getName] $iterm
+      }
+    }
+  }
+  return [dict values $clocks]
+}
+
+if {[env_var_exists_and_non_empty ECO_PORT_SKEW]} {
+  set count 0
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    # brings the arrivals up to date
+    slack_ps slow max
+    set arrivals {}
+    set sum 0.0
+    foreach iterm [port_register_clocks] {
+      set time [clk_arrival $iterm]
+      if {$time ne ""} {
+        lappend arrivals [list $iterm $time]
+        set sum [expr {$sum + $time}]
+      }
+    }
+    if {[llength $arrivals] == 0} {
+      utl::error FLW 927 "No register on clk's port paths has a clk arrival"
+    }
+    set mean [expr {$sum / [llength $arrivals]}]
+    set early [dict create]
+    set latest 0.0
+    foreach pair $arrivals {
+      lassign $pair iterm time
+      set lead [expr {1e12 * ($mean - $time)}]
+      if {$lead > $::env(ECO_PORT_SKEW)} {
+        dict lappend early [[$iterm getNet] getName] $iterm
+      }
+      set latest [expr {max($latest, -$lead)}]
+    }
+    puts [format "eco_route: port skew pass %d, %d port registers, mean %.1f ps, %d early by over %s ps on %d nets, latest %.1f ps after" \
+      $pass [llength $arrivals] [expr {1e12 * $mean}] [llength [concat {*}[dict values $early]]] $::env(ECO_PORT_SKEW) \
+      [dict size $early] $latest]
+    if {[dict size $early] == 0} {
+      break
+    }
+    dict for {name loads} $early {
+      set net [$block findNet $name]
+      set driver [[$net getFirstOutput] getInst]
+      set buffer [insert_buffer_before $net $::env(ECO_CLOCK_DELAY_BUFFER) ${prefix}port_delay_[incr count] $loads \
+        [$driver getLocation]]
+      est::estimate_parasitic_net [get_nets $name]
+      est::estimate_parasitic_net [get_nets [[[$buffer findITerm Y] getNet] getName]]
+      puts "eco_route: $name, [llength $loads] port registers moved to [$buffer getName]"
+    }
+  }
+  if {$count > 0} {
+    report_eco "port skew"
+  }
+}
+
 # CLOCK LEAVES
 # A leaf whose register pins are slow at the typical corner is split. Its
 # registers move to a second buffer of the same cell, driven from the same
