@@ -166,81 +166,84 @@ foreach name $::env(ECO_CLOCK_DELAY) {
 
 # PORT SKEW
 # Registers on clk's port paths that are clocked more than ECO_PORT_SKEW ps
-# before the mean of them all at SS move to a buffer of their own beside
-# their leaf's driver, and a further buffer follows while any stays early.
-# The constraints count port delays from that mean, and sign-off allows
-# 5% of the period around it.
-proc clk_arrival {iterm} {
-  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  set found ""
-  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {[regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop} [$path tag] -> clock] && $clock eq "clk"} {
-      set time [$path arrival]
-      if {$found eq "" || $time > $found} {
-        set found $time
-      }
-    }
-  }
-  $paths finish
-  return $found
-}
-
-proc port_register_clocks {} {
-  set pins [concat [get_fanout -from [get_ports {desc_valid desc_data* enq*_ready}] -endpoints_only -flat] \
-    [get_fanin -to [get_ports {desc_ready* enq*_valid enq*_data*}] -startpoints_only -flat]]
-  set clocks [dict create]
+# before the mean of all clk registers at some corner move to a buffer of
+# their own beside their leaf's driver, and a further buffer follows while
+# any stays early. The mean and each register's latency, midway between
+# early and late, are those of the constraints' own port budgets
+# (::clock_arrival::measure, which the SDC sources); sign-off allows 5% of
+# the period around that mean. The scan ports count, since chains begin
+# and end at port registers. The new nets are timed without wires until
+# they are routed, since estimating one net on a database with SPEF
+# stopped the tool.
+proc port_registers {} {
+  set pins [concat \
+    [get_fanout -from [get_ports {desc_valid desc_data* enq*_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}] \
+      -endpoints_only -flat -trace_arcs all] \
+    [get_fanin -to [get_ports {desc_ready* enq*_valid enq*_data* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}] \
+      -startpoints_only -flat -trace_arcs all]]
+  set registers [dict create]
   foreach pin $pins {
     set cell [get_cells -quiet -of_objects $pin]
-    if {$cell eq ""} {
-      continue
-    }
-    set inst [sta::sta_to_db_inst $cell]
-    if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-        dict set clocks [$inst getName] $iterm
-      }
+    if {$cell ne ""} {
+      dict set registers [get_full_name $cell] 1
     }
   }
-  return [dict values $clocks]
+  return $registers
 }
 
 if {[env_var_exists_and_non_empty ECO_PORT_SKEW]} {
+  set registers [port_registers]
   set count 0
   for {set pass 1} {$pass <= 4} {incr pass} {
-    # brings the arrivals up to date
-    slack_ps slow max
-    set arrivals {}
-    set sum 0.0
-    foreach iterm [port_register_clocks] {
-      set time [clk_arrival $iterm]
-      if {$time ne ""} {
-        lappend arrivals [list $iterm $time]
-        set sum [expr {$sum + $time}]
-      }
-    }
-    if {[llength $arrivals] == 0} {
-      utl::error FLW 927 "No register on clk's port paths has a clk arrival"
-    }
-    set mean [expr {$sum / [llength $arrivals]}]
+    lassign [::clock_arrival::measure clk] name latencies means
     set early [dict create]
-    set latest 0.0
-    foreach pair $arrivals {
-      lassign $pair iterm time
-      set lead [expr {1e12 * ($mean - $time)}]
+    set late [dict create]
+    set checked 0
+    set worst_early 0.0
+    set worst_late 0.0
+    dict for {pin corners} $latencies {
+      set cell [get_cells -of_objects $pin]
+      if {![dict exists $registers [get_full_name $cell]]} {
+        continue
+      }
+      incr checked
+      set lead -1e9
+      set lag -1e9
+      dict for {corner time} $corners {
+        set lead [expr {max($lead, 1e12 * ([dict get $means $corner] - $time))}]
+        set lag [expr {max($lag, 1e12 * ($time - [dict get $means $corner]))}]
+      }
+      set worst_early [expr {max($worst_early, $lead)}]
+      set worst_late [expr {max($worst_late, $lag)}]
+      set inst [sta::sta_to_db_inst $cell]
+      set iterm [$inst findITerm [get_property $pin lib_pin_name]]
       if {$lead > $::env(ECO_PORT_SKEW)} {
         dict lappend early [[$iterm getNet] getName] $iterm
+      } elseif {$pass == 1 && $lag > $::env(ECO_PORT_SKEW)} {
+        dict lappend late [[$iterm getNet] getName] $iterm
       }
-      set latest [expr {max($latest, -$lead)}]
     }
-    puts [format "eco_route: port skew pass %d, %d port registers, mean %.1f ps, %d early by over %s ps on %d nets, latest %.1f ps after" \
-      $pass [llength $arrivals] [expr {1e12 * $mean}] [llength [concat {*}[dict values $early]]] $::env(ECO_PORT_SKEW) \
-      [dict size $early] $latest]
+    if {$checked == 0} {
+      utl::error FLW 927 "No register on clk's port paths has a clk latency"
+    }
+    puts [format "eco_route: port skew pass %d, %d port registers, at most %.1f ps early and %.1f ps late, %d early and %d late by over %s ps" \
+      $pass $checked $worst_early $worst_late [llength [concat {*}[dict values $early]]] [llength [concat {*}[dict values $late]]] \
+      $::env(ECO_PORT_SKEW)]
+
+    # Late ones, in the first pass only, move to a buffer of their leaf's
+    # cell beside the leaf's driver, driven from the leaf's input, which
+    # takes their share of the leaf's load and wire off it.
+    dict for {name loads} $late {
+      set net [$block findNet $name]
+      set driver [[$net getFirstOutput] getInst]
+      set input [[$driver findITerm A] getNet]
+      if {$input eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+        utl::error FLW 929 "Clock net $name of late port registers is not driven by a buffer"
+      }
+      set buffer [insert_buffer_before $input [[$driver getMaster] getName] ${prefix}port_advance_[incr count] $loads \
+        [$driver getLocation]]
+      puts "eco_route: $name, [llength $loads] late port registers moved to [$buffer getName]"
+    }
     if {[dict size $early] == 0} {
       break
     }
@@ -249,8 +252,6 @@ if {[env_var_exists_and_non_empty ECO_PORT_SKEW]} {
       set driver [[$net getFirstOutput] getInst]
       set buffer [insert_buffer_before $net $::env(ECO_CLOCK_DELAY_BUFFER) ${prefix}port_delay_[incr count] $loads \
         [$driver getLocation]]
-      est::estimate_parasitic_net [get_nets $name]
-      est::estimate_parasitic_net [get_nets [[[$buffer findITerm Y] getNet] getName]]
       puts "eco_route: $name, [llength $loads] port registers moved to [$buffer getName]"
     }
   }
