@@ -178,8 +178,12 @@ $(eval $(call eco_route,slice,eco_route3,$(slice_eco_route2)/6_final.odb,signoff
 # database stands for the slice's hand-off when the hand-off's pins are
 # drawn as before and its obstructions lie inside the older ones
 # (scripts/lef_within.py; the refilled rows move only the implant layers'
-# obstructions). An integrated variant merges the GDS of the slice variant
-# that it names, and its report times it with that variant's views.
+# obstructions). On the frozen outline the rounds' abstract reaches 36 nm
+# further west on every layer, so a grown abstract is also taken when no
+# shape of the routed top on M1 to M5 lies within 0.1 um of what it adds
+# at any slice (scripts/obstruction_clear.py, on the top's GDS). An
+# integrated variant merges the GDS of the slice variant that it names,
+# and its report times it with that variant's views.
 # top variant, top ECO variant, slice variant
 define top_integrate
 top_integrated_$(1) := $(top_work)/results/asap7/mre_top/$(1)
@@ -187,7 +191,9 @@ top_slice_views_$(1) := $(slice_work)/views/$(3)
 top_slice_gds_$(1) := $(slice_work)/results/asap7/mre_slice/$(3)/6_final.gds
 
 $$(top_integrated_$(1))/6_final.gds: $$(top_$(2))/6_final.gds $(slice_eco_view_files) $$(addprefix $$(top_slice_views_$(1))/,$(slice_view_names)) $$(top_slice_gds_$(1))
-	/usr/bin/python3 scripts/lef_within.py $(slice_eco_views)/mre_slice.lef $$(top_slice_views_$(1))/mre_slice.lef
+	/usr/bin/python3 scripts/lef_within.py $(slice_eco_views)/mre_slice.lef $$(top_slice_views_$(1))/mre_slice.lef || \
+	  $$$${PYTHON_EXE:-/opt/eda/bin/python3} scripts/obstruction_clear.py $(slice_eco_views)/mre_slice.lef \
+	    $$(top_slice_views_$(1))/mre_slice.lef $$(top_$(2))/6_final.gds
 	rm -rf $$(top_integrated_$(1)) $(top_work)/logs/asap7/mre_top/$(1) $(top_work)/reports/asap7/mre_top/$(1)
 	mkdir -p $$(top_integrated_$(1))
 	cp $$(top_$(2))/6_1_fill.odb $$(top_$(2))/6_1_fill.sdc $$(top_$(2))/6_final.sdc $$(top_integrated_$(1))/
