@@ -109,3 +109,14 @@ A second routing ECO round starts from a database in which the first round's cel
     [ERROR FLW-0926] The new buffer's name slew_buffer_1 or its net's is taken
     demo: the check stopped: FLW-0926
     demo: PASS, the bad input fails the check and no cell was made
+
+Grown abstract check (``scripts/obstruction_clear.py``)
+--------------------------------------------------------
+
+Where the slice's new abstract reaches beyond the one that the top was routed against, the top takes the new slice unrouted only if none of its own shapes on M1 to M5 lies within 0.1 um of the added area at any slice. ``tests/cases/obstruction_clear`` grows a small abstract's M1 obstruction 0.2 um west and draws a top with an M1 wire there (its ``make_top.py`` writes the GDS). The check exits 1::
+
+    FAIL M1 shape of top at (0.2,5;0.35,15) lies where blk at r0 0,0 adds an obstruction
+    checked M1: 1 copies, added area 4.000 um2 each
+    obstruction_clear: FAIL, 1 shapes
+
+A missing or empty abstract fails too (``lef_within: FAIL /dev/null holds 0 macros, not one``). On the frozen outline's top and the slice's first routing ECO round, whose abstract reaches 36 nm further west on every layer, it passed at all four slices (``checked M5: 4 copies, added area 5.988 um2 each``, ``obstruction_clear: pass``).
