@@ -26,7 +26,10 @@ step layout make handoff
 # SIGN-OFF
 # Each level's last ECO, the slice first: the top's check of levels reads
 # the slice's run from build/signoff. The simulations need neither run and
-# go beside them; the measurements read the top's run.
+# go beside them; the measurements read the top's run. The command refuses
+# a folder that holds files it did not write, such as a stopped run's, so
+# its folders are emptied first.
+rm -rf build/signoff/mre_slice build/signoff/mre_top
 {
   step slice_signoff signoff run signoff/mre_slice.toml --out build/signoff/mre_slice
   step top_signoff signoff run signoff/mre_top.toml --out build/signoff/mre_top
