@@ -139,3 +139,10 @@ top cells              35,064                        35,522
 =====================  ============================  ============================
 
 The top's cell count is the flat timing's link count of the top (``linked: 35522 cells at the top and 37379 in each slice``). The layout picture is ``runs/top_frozen_handoff.png``.
+
+A whole ``signoff run --record`` on the same hand-off followed (``--out build/signoff/mre_top_record``), so that ``runs/signoff.csv`` holds the top's figures with the slices' power::
+
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL mre_top (not signed off): 24 passed; failed: ir, slack; open: equiv, rtl; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+It read the pending list before the rows for slack and ir were written, so both read as failures.

@@ -24,7 +24,7 @@ Oarlock-MRE is the downstream multicast replication and policing engine of a cab
 | layers | slice M1-M5, top to M7, M8-M9 grid only | set in the flow and held by `scripts/check_floorplan.tcl` | runs/r03 |
 | coverage | 90% of lines and branches | 100% of lines and branches at the slice, 99.5% and 99.4% at the top | `make test`, 7890ad0 |
 | mutants | 26 of 30, 14 of 20 in control logic | top 26 and 14, slice 28 and 16 | `make test`, 7890ad0 |
-| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS (27 checks pass), in a whole run with `--record` and in `make signoff`; top: SIGNOFF FAIL in `make signoff` on its hand-off (24 checks pass, clocks, electrical, drc, lvs and levels among them), failing on hold at one endpoint, on the drop at the slices' nodes (`tool:` row) and on the recorded power, and open on equiv and rtl (`tool:` rows) | runs/r22, runs/r24 |
+| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS (27 checks pass), in a whole run with `--record` and in `make signoff`; top: SIGNOFF FAIL in `make signoff` on its hand-off (24 checks pass, clocks, electrical, drc, lvs and levels among them), failing on hold at one endpoint, on the drop at the slices' nodes (`tool:` row) and on the recorded power, which a whole run with `--record` then wrote again, and open on equiv and rtl (`tool:` rows) | runs/r22, runs/r24 |
 
 Open items with their figures are listed in `signoff/pending`.
 
