@@ -38,14 +38,14 @@ The RTL is frozen at commit 8ed4a5a, the last commit that changed `rtl/`. The cl
 - A round that routes only changed nets can stop on a pin without an access point (DRT-1231) on an older net; the script lists the net and the next attempt routes it too (runs/r16). The split leaf's second buffer beside the first (`ECO_SPLIT_PLACE = driver`) was exercised on four slice leaves (runs/r22).
 - The top's routing ECO rounds judge port skew by the constraints' own mean of every clk register (`::clock_arrival::measure`), and time the nets of their new delay buffers without wires until they are routed, since estimating one net on a database with SPEF stopped the tool (runs/r24).
 - Sign-off draws each slice's power at one node, and the top's worst drop is at that node (3.65% on the frozen outline's hand-off, runs/r24). The 1.57% of runs/r23 was read with the slices at 0 mW, and the `tool:` row, removed after it, is back; `make ir-cells` judges the top's own cells and memories.
-- Sign-off's equivalence and RTL checks count the slices' `scan_in` pins, which the scan chains rewire, as 32 differing macro inputs, since `[[inserted]]` takes only the top's own ports; the RTL check also leaves 244 registers undecided, with those pins as the only differences it lists. Both stand as `tool:` rows in `signoff/pending`, and the whole runs of r12, r15 and r17 read the same. The scan shift simulation of the final netlists shows those pins on the chains. A chain order with the top's segments after the slices' chains would leave those pins as the RTL has them, but it changes the plan's scan order.
+- Sign-off's equivalence and RTL checks count the slices' `scan_in` pins, which the scan chains rewire, as 32 differing macro inputs, since `[[inserted]]` takes only the top's own ports; the RTL check also leaves 244 registers undecided, with those pins as the only differences it lists. Both stand as `tool:` rows in `signoff/pending`, and the whole runs of r12, r15, r17 and r24 read the same. The scan shift simulation of the final netlists shows those pins on the chains. A chain order with the top's segments after the slices' chains would leave those pins as the RTL has them, but it changes the plan's scan order.
 - The top's first routing ECO round delayed the clocks of the scan chains' first registers in u_ingress by up to three buffers for port skew, and timed the new clock nets without wires. Sign-off's extraction then reads hold 2.6 ps short from `scan_in[1]`, and flat timing 4.7, 1.9 and 1.6 ps short from `scan_in[1]` to `scan_in[3]`; a third round on the hand-off has not been run (runs/r24).
 - The top's register latencies spread from 297 to 682 ps. The lockup latches take that skew off the scan links, but functional paths between gated branches still carry it.
 - The top's bench catches mutants at the bar and no more (26 of 30 and 14 of 20). The slice's survivors (2 of 30, 4 of 20) sit in the age ring's epoch read, the time step at T[13], the age of the last write, and read enables whose extra reads no output shows. Each is listed in the mutants report of `make test`.
 - The slice's assertions wait for four cycles of reset in a row. The frozen outline's slice is synthesized from the current RTL (runs/r22).
 - The age rings shift all of their 4,108 flip-flops in every cycle, which costs clock power in every slice (the routed slice reads 60.9 mW in sign-off's power check, runs/r14).
 - The top integrates the slice's routing ECO rounds without being routed again against their abstract. On the frozen outline the rounds' abstract reaches 36 nm further west on every layer than the one the top was routed against, so `scripts/lef_within.py` fails, and the merge rests on `scripts/obstruction_clear.py`, which finds no wire of the top on M1 to M5 within 0.1 um of the added strip at any slice (runs/r24), and on sign-off's DRC and LVS of the merged GDS.
-- The design is larger than the plan's 111,000 cells at the lowest allowed `NUM_CLASSES`: 53% more synthesized (runs/r01), and 83% more once placed with taps, clock buffers and hold buffers. The die is 257.616 x 342.63 um against the plan's 226 x 290 um.
+- The design is larger than the plan's 111,000 cells at the lowest allowed `NUM_CLASSES`: 53% more synthesized (runs/r01), and 67% more once placed with taps, clock buffers and hold buffers (184,986 cells on the hand-offs, runs/r24). The die is 257.616 x 342.63 um against the plan's 226 x 290 um.
 - `make signoff` was started four times on one clean clone, each start after a fix that it showed (a missing rule for an ECO database, the port skew search, the grown slice abstract, a folder left by a stopped sign-off run); each later start redid only the stages whose inputs had changed. From the empty folder to both hand-offs the layout took 4 h 47 min on this machine, the slice's sign-off 14 min and the top's 21 min, with the simulations beside them (runs/r24). The last start, on commit 5dcd234, found every stage up to date.
 - On the frozen outline the die is 257.616 x 342.63 um (88,267 um2) and the slice 83.808 x 166.32 um (13,939 um2), as sign-off measured them (runs/r22, runs/r23); the bump plan in `signoff/mre_top.toml` is drawn on that die.
 - The scan shift and reset simulations use cell models without delay, and the reset simulation drives no traffic and reads X from the top's memories.
