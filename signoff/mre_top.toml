@@ -2,10 +2,10 @@ include = "signoff/mre_top.limits.toml"
 design = "designs/mre_top.json"
 patience = 4
 
-# The hand-off is the top after the second round of its routing ECO, with
-# the slice's hand-off, its second round, merged in (make
-# top-integrate-final3; runs/r20 on the earlier outline, where the slice's
-# hand-off was its third round).
+# The hand-off is the top after the third round of its routing ECO, which
+# starts from the second round with the slice's hand-off, its second round,
+# merged in (make top-eco-route3). That second round's top with the slice
+# merged in is top_variant = "final3" (runs/r24).
 # The slice's LEF is the abstract that the top was routed against
 # (slice_lef_stage), the threshold-swap ECO's: the routing ECOs' own
 # abstracts have the same pins and obstructions that lie inside it
@@ -23,7 +23,7 @@ patience = 4
 slice_lef_stage = "eco"
 slice_stage = "eco_route2"
 slice_variant = "eco_route2"
-top_variant = "final3"
+top_variant = "eco_route3"
 top_stage = "6_final"
 
 [files]
