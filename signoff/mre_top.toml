@@ -2,10 +2,10 @@ include = "signoff/mre_top.limits.toml"
 design = "designs/mre_top.json"
 patience = 4
 
-# The hand-off is the top after the third round of its routing ECO, which
-# starts from the second round with the slice's hand-off, its second round,
-# merged in (make top-eco-route3). That second round's top with the slice
-# merged in is top_variant = "final3" (runs/r24).
+# The hand-off is the top after the second round of its routing ECO, with
+# the slice's hand-off, its second round, merged in (make
+# top-integrate-final3; runs/r24). A third round on it is top_variant =
+# "eco_route3" (make top-eco-route3).
 # The slice's LEF is the abstract that the top was routed against
 # (slice_lef_stage), the threshold-swap ECO's: the routing ECOs' own
 # abstracts have the same pins and obstructions that lie inside it
@@ -23,7 +23,7 @@ patience = 4
 slice_lef_stage = "eco"
 slice_stage = "eco_route2"
 slice_variant = "eco_route2"
-top_variant = "eco_route3"
+top_variant = "final3"
 top_stage = "6_final"
 
 [files]
@@ -63,10 +63,10 @@ model = ["sim/models/fakeram7_128x64.v"]
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_slice*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and the chains, through the slices, are stitched after global placement"
+reason = "scan flip-flops are swapped in after the floorplan and the chains, through the slices, are stitched after global placement; the RTL ties the slices' scan inputs to 0, the chains drive them from the top's segments, and a slice reads them only while scan_en is high"
 
 [[allow]]
 what = "latch"
