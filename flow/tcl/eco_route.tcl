@@ -2,16 +2,15 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)
-set ::clock_tree_built 1
-read_sdc $::env(MRE_SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
-set_dont_use $::env(DONT_USE_CELLS)
 
 # PARASITICS
 # Sign-off's extraction of the source database, one file a corner. The
 # files are written by the sign-off run and not by make, so a set older
-# than the database belongs to an earlier routing and is refused.
+# than the database belongs to an earlier routing and is refused. They are
+# read before the constraints, whose port budgets take as reference the
+# register nearest the mean clock arrival when the SDC is read: read
+# without wires, final3's pick came 16 ps later at FF than with them, and
+# the round saw +10.8 ps on a port path where sign-off read -2.6 ps.
 set corner_spefs {slow SS fast FF typical TT}
 foreach {corner name} $corner_spefs {
   set spef $::env(ECO_SPEF_DIR)/$name.spef
@@ -20,6 +19,13 @@ foreach {corner name} $corner_spefs {
   }
   read_spef -corner $corner $spef
 }
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+read_sdc $::env(MRE_SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
 
 proc register_clock_slew {net scene} {
   set worst 0.0
