@@ -223,19 +223,6 @@ $(eval $(call top_integrate,final2,eco_route2,eco_route2))
 # merged in: the hand-off.
 $(eval $(call top_integrate,final3,eco_route2,$(SLICE_HANDOFF)))
 
-# THIRD ROUND
-# The first round delayed the clocks of six early port registers and timed
-# their new clock nets without wires. In sign-off's extraction of final3
-# the data from scan_in[1] reached the first register of chain 1 2.6 ps
-# before that register's delayed clock at FF (runs/r24), which the second
-# round had not seen, since it read its constraints before the parasitics
-# (flow/tcl/eco_route.tcl). A third round starts from final3, timed in
-# sign-off's extraction of it with the slice's hand-off, and merges the
-# same slice.
-$(eval $(call eco_route,top,eco_route3,$(top_integrated_final3)/6_final.odb,signoff/mre_top.toml -D top_variant=final3,changed,$(TOP_ECO_HOLD_MARGIN),,$(top_eco_route_cores),$(slice_final_view_files) $(top_integrated_final3)/6_final.gds,SLICE_VIEWS=$(slice_final_views) SLICE_GDS=$(slice_final)/6_final.gds,,,$(TOP_ECO_PORT_SKEW)))
-top_slice_views_eco_route3 := $(slice_final_views)
-top_slice_gds_eco_route3 := $(slice_final)/6_final.gds
-
 # TOP HAND-OFF
 # The top's hand-off is the flow variant named here. Each variant
 # integrates one slice, through its views and its GDS.

@@ -4,8 +4,7 @@ patience = 4
 
 # The hand-off is the top after the second round of its routing ECO, with
 # the slice's hand-off, its second round, merged in (make
-# top-integrate-final3; runs/r24). A third round on it is top_variant =
-# "eco_route3" (make top-eco-route3).
+# top-integrate-final3; runs/r25).
 # The slice's LEF is the abstract that the top was routed against
 # (slice_lef_stage), the threshold-swap ECO's: the routing ECOs' own
 # abstracts have the same pins and obstructions that lie inside it
