@@ -53,17 +53,17 @@ Runs named ``test=...`` are runs of the top-level testbench, listed in ``designs
      - An egress credit loop needed about 1.51 ns against 1.03 ns.
      - serious
      - Shaping moved to the walker; the grant uses the previous cycle's credits and active bits, so the compare tree is outside the credit loop.
-     - top placement at SS (``runs/r03``), global route after the clock tree (``runs/r05``), and sign-off's timing of the routed top, where setup passes at every corner, +22.3 ps at SS (``runs/r08``) and +37.5 ps on the frozen outline's hand-off (``runs/r24``)
+     - top placement at SS (``runs/r03``), global route after the clock tree (``runs/r05``), and sign-off's timing of the routed top, where setup passes at every corner, +22.3 ps at SS (``runs/r08``) +37.5 ps on the frozen outline's hand-off (``runs/r24``) and +36.0 ps after the routing ECO rounds were run again (``runs/r25``)
    * - R9
      - Three carry chains in series in the update stage needed about 1.40 ns.
      - serious
      - Parallel carry-save forms of X+F, X+F-B and X+F-L with B-L prepared a stage earlier, so one carry chain remains.
-     - the slice's sign-off runs (``runs/r06``): the loop missed setup by 7.1 ps with routed wires, and met it after the threshold-swap ECO; on the earlier outline the slice's third routing ECO round met it by 20.8 ps (``runs/r20``), and on the frozen outline the hand-off, the second round, meets it by 112.0 ps (``runs/r22``, ``runs/r24``)
+     - the slice's sign-off runs (``runs/r06``): the loop missed setup by 7.1 ps with routed wires, and met it after the threshold-swap ECO; on the earlier outline the slice's third routing ECO round met it by 20.8 ps (``runs/r20``), and on the frozen outline the hand-off, the second round, meets it by 112.0 ps (``runs/r22``, ``runs/r24``, ``runs/r25``)
    * - R10
      - About 135 mW on the die gave about 4% static drop at the top with one source point a bump.
      - serious
      - 0.5% of the drop in the slice and 2.5% at the top; a bump every 50 um on a 16 um pad, fed at the M9 points under each pad. The top's M8 and M9 carry a strap of each rail every 6.25 um.
-     - sign-off's drop check: on the frozen outline, with passages through the east memory column and the strap grid shifted to the memory edges (``runs/r21``), the slice reads 0.36% and passes (``runs/r22``; 0.60% on the earlier grid, ``runs/r20``), and the top reads 3.65% at the node where the command draws each slice's power, a fault of the command (``runs/r24``; the 1.57% of ``runs/r23`` was read with the slices at 0 mW), while ``make ir-cells`` reads 0.96% VDD and 1.65% VSS on the top's own cells and memories against the 2.5% share (``runs/r24``)
+     - sign-off's drop check: on the frozen outline, with passages through the east memory column and the strap grid shifted to the memory edges (``runs/r21``), the slice reads 0.36% and passes (``runs/r22``; 0.60% on the earlier grid, ``runs/r20``), and the top reads 3.65% at the node where the command draws each slice's power, a fault of the command (``runs/r24``, ``runs/r25``; the 1.57% of ``runs/r23`` was read with the slices at 0 mW), while ``make ir-cells`` reads 0.96% VDD and 1.67% VSS on the top's own cells and memories against the 2.5% share (``runs/r25``)
    * - R11
      - A wide rate times a 16-bit elapsed time in one stage needed about 1.33 ns.
      - moderate
