@@ -25,3 +25,10 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0               # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.033]
+
+# OUTLINE
+# Frozen at RTL freeze: the routed cell area at 56% utilization, about 2:1
+# (83.808 x 166.32 um).
+[[goal]]
+figure = "die_area_um2"
+max = 13939

@@ -79,3 +79,10 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 13
+
+# OUTLINE
+# Frozen at RTL freeze: four frozen slices 2x2 around the list banks, with
+# channels of at most 10 um (257.616 x 342.63 um).
+[[goal]]
+figure = "die_area_um2"
+max = 88267
