@@ -82,7 +82,7 @@ $(slice_work)/stamps/cts: FORCE
 	$(call digest,$(call settings,slice,CLOCK TREE); cat flow/tcl/clock_prepare.tcl flow/tcl/clock.tcl)
 
 $(top_work)/stamps/cts: FORCE
-	$(call digest,$(call settings,top,CLOCK TREE); cat flow/tcl/clock_prepare.tcl flow/tcl/clock.tcl)
+	$(call digest,$(call settings,top,CLOCK TREE); cat flow/tcl/clock_prepare.tcl flow/tcl/clock.tcl flow/tcl/clock_balance.tcl)
 
 $(slice_work)/stamps/route: FORCE
 	$(call digest,$(call settings,slice,ROUTING))

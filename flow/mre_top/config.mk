@@ -52,5 +52,11 @@ export SCAN_LOCKUP = DLLx1_ASAP7_75t_L
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
   -macro_clustering_size 4 -macro_clustering_max_diameter 20
 
+# Gated branches and slices that the tree clocks early are delayed to the
+# free registers' mean before the repair (flow/tcl/clock_balance.tcl).
+export POST_CTS_TCL = $(MRE_ROOT)/flow/tcl/clock_balance.tcl
+export CLOCK_BALANCE_MARGIN = 20
+export CLOCK_BALANCE_BUFFER = BUFx4_ASAP7_75t_L
+
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(MRE_ROOT)/flow/tcl/global_route_top.tcl
