@@ -90,6 +90,12 @@ Sign-off draws each slice's power at one node, so ``scripts/ir_cells.py`` reads 
 
 On sign-off's files of the routed top before its grid ECO (run r08) it fails as well, with 3.27% on VDD and 7.72% on VSS at the top's cells in the east channel.
 
+The same script judges the top grid around each slice. Sign-off's voltage file holds one node for each slice, the one where the command draws the slice's whole power, so the grid's voltage at the slice's supply pins is not in it. The nearest points that it does hold are the top's own cells, fillers and taps within 10 um of the slice's outline, on rails that the same straps feed. Their worst drop, with the slice's own worst drop from its sign-off run added, is judged against the 3% of both levels. The figure leaves out the grid over the slice's interior, where the slice's current enters its M5 pins, and it includes the extra drop that the one-node draw causes around that node. With ``tests/cases/ir_cells/top.def`` (one slice at the origin), ``slice.def`` (a 10 um outline) and ``slice_ir`` (a slice drop of 0.14%), the VDD row 30 mV down lies in the band and fails too::
+
+    FAIL VDD u_slice0: 4.29% at u_cell_b (3.0, 4.0), 4.43% with the slice's own 0.14%, at most 3.0%
+    FAIL VSS u_slice0: float() argument must be a string or a real number, not 'NoneType'
+    ir_cells: FAIL
+
 Guide check of the routing ECO (``flow/tcl/eco_route.tcl``, FLW 923)
 ---------------------------------------------------------------------
 

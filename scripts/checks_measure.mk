@@ -35,11 +35,17 @@ floorplan-figures:
 
 # The command draws each slice's power at one node, so the top's own cells
 # and memories are judged apart, from its voltage files, against the top's
-# 2.5% share at the typical corner's 0.7 V.
+# 2.5% share at the typical corner's 0.7 V. The top's cells around each
+# slice, with the slice's own drop added, are judged against the 3% of
+# both levels.
 IR_DIR ?= build/signoff/mre_top/ir
+IR_SLICE_DIR ?= build/signoff/mre_slice/ir
+IR_TOP_DEF ?= build/signoff/mre_top/layout/final.def
+IR_SLICE_DEF ?= build/signoff/mre_slice/layout/final.def
 
 .PHONY: ir-cells
 ir-cells:
 	@mkdir -p $(MEASURE_OUT)
-	/usr/bin/python3 scripts/ir_cells.py $(IR_DIR) --supply 0.7 --limit 2.5 --exclude 'u_slice*' > $(MEASURE_OUT)/ir_cells.rpt; \
+	/usr/bin/python3 scripts/ir_cells.py $(IR_DIR) --supply 0.7 --limit 2.5 --exclude 'u_slice*' \
+	  --top-def $(IR_TOP_DEF) --slice-def $(IR_SLICE_DEF) --slice-ir-dir $(IR_SLICE_DIR) --edge 10 --total-limit 3.0 > $(MEASURE_OUT)/ir_cells.rpt; \
 	  status=$$?; cat $(MEASURE_OUT)/ir_cells.rpt; exit $$status
