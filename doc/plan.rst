@@ -27,6 +27,26 @@ packet length      0 to 16,383                                 bytes
 bucket depth       20-bit token counts, at most 1,048,575      bytes
 =================  ==========================================  ===================
 
+Design size
+~~~~~~~~~~~
+
+The requirements estimate about 111,000 placed cells, 24,000 in each slice and 15,000 of the top's own, with 8 traffic classes and 4 to 16 accepted. The first synthesis at full size (runs/r01) gave 231,590 cells at 8 classes and 169,918 at 4, so ``NUM_CLASSES`` is 4, the lowest accepted value and the nearest to the estimate. Two units that the estimate did not hold make up most of the difference, and both carry function that the requirements need:
+
+- the five-bit, profile-independent ages of every flow and subscriber entry, in flip-flops, without which an idle bucket cannot refill correctly (review finding S1): 16,917 cells in each slice;
+- the 16-entry egress queue of each enqueue port, which the walker's credit loop needs: 16,032 cells at the top.
+
+The planned size is therefore the measured one. Nothing was padded or cut to reach it.
+
+=======================  ===========  ==================  ============================
+level                    estimate     synthesized (r01)   placed (hand-offs, r22, r25)
+=======================  ===========  ==================  ============================
+``mre_slice``, each      24,000       34,827              37,366
+``mre_top``, own         15,000       30,610              35,551
+engine (4 slices)        111,000      169,918             185,015
+=======================  ===========  ==================  ============================
+
+Placement adds scan flip-flops' mux logic, the clock trees and the hold and slew buffers, about 9% over the synthesized count.
+
 Memories
 --------
 
