@@ -254,6 +254,68 @@ foreach key $wanted {
   puts [format "%-10s %-18s %7d %8.1f %8.1f %8.1f %8.1f" $where_label $kind [llength $values] $low $high [mean $values] [expr {$high - $low}]]
 }
 
+# BRANCHES OF THE TOP
+# The top's registers by the branch that clocks them: the free tree, or
+# the clock gates of one unit. The clock gates' branches are balanced
+# against the free tree by flow/tcl/clock_balance.tcl.
+proc clock_driver {pin} {
+  set net [$pin net]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set found ""
+  set pins [$net pin_iterator]
+  while {[$pins has_next]} {
+    set other [$pins next]
+    if {[$other is_driver]} {
+      set found $other
+    }
+  }
+  $pins finish
+  return $found
+}
+
+proc branch_of {pin} {
+  while {1} {
+    set driver [clock_driver $pin]
+    if {$driver eq "" || [$driver is_top_level_port]} {
+      return free
+    }
+    set cell [$driver instance]
+    set reference [get_property $cell ref_name]
+    if {[string match ICG* $reference]} {
+      set unit [lindex [split [get_full_name $cell] /] 0]
+      return "$unit gates"
+    }
+    if {![string match BUF* $reference]} {
+      return free
+    }
+    set pin [sta::find_pin [get_full_name $cell]/A]
+    if {$pin eq "NULL"} {
+      return free
+    }
+  }
+}
+
+if {$level eq "mre_top"} {
+  set branches {}
+  dict for {name pin} $register_pins {
+    set time [arrival $pin]
+    if {$time ne ""} {
+      dict lappend branches [branch_of $pin] [sta::time_sta_ui $time]
+    }
+  }
+  puts ""
+  puts "top registers by clock branch, corner $corner (ps)"
+  puts [format "%-26s %7s %8s %8s %8s %10s" branch count min max mean "mean-free"]
+  set free_mean [mean [dict get $branches free]]
+  foreach branch [lsort [dict keys $branches]] {
+    set values [dict get $branches $branch]
+    puts [format "%-26s %7d %8.1f %8.1f %8.1f %+10.1f" $branch [llength $values] \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [mean $values] [expr {[mean $values] - $free_mean}]]
+  }
+}
+
 # SLICES AGAINST THE TOP
 if {$level eq "flat" && [dict exists $groups {top registers}]} {
   set reference [mean [dict get $groups {top registers}]]
