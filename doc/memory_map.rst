@@ -6,20 +6,20 @@ The memory release withdrew the 256-word register file with one read and one wri
 Macros
 ------
 
-===========================  ==================  =====  ============================  ================
-instance                     macro               words  contents                      selected by
-===========================  ==================  =====  ============================  ================
-``u_group_ram0``             fakeram7_256x32     256    group entries 0 to 255        group[8] = 0
-``u_group_ram1``             fakeram7_256x32     256    group entries 256 to 511      group[8] = 1
-``u_list_bankB``             fakeram_256x64      256    list words 256B to 256B+255   word[10:8] = B
-``u_sliceK/u_flow_bankN``    fakeregfile_128x64  128    flows 128N to 128N+127        flow[8:7] = N
-``u_sliceK/u_sub_bank``      fakeregfile_128x64  128    subscribers 0 to 127          --
-``u_sliceK/u_profile``       fakeram7_128x64     128    rate profiles 0 to 127        --
-===========================  ==================  =====  ============================  ================
+Each memory is the instance ``u_macro`` inside its wrapper in ``rtl/mem``, and the netlists name it by the wrapper's path, as below. A slice's macros appear to the chip as ``u_sliceK/`` followed by the slice's own name (``u_slice2/u_flow_bank3/u_macro``).
+
+==================================  ==================  =====  ============================  ================
+macro instance                      macro               words  contents                      selected by
+==================================  ==================  =====  ============================  ================
+``u_group_ram0/u_macro``            fakeram7_256x32     256    group entries 0 to 255        group[8] = 0
+``u_group_ram1/u_macro``            fakeram7_256x32     256    group entries 256 to 511      group[8] = 1
+``u_list_bankB/u_macro``            fakeram_256x64      256    list words 256B to 256B+255   word[10:8] = B
+``u_sliceK/u_flow_bankN/u_macro``   fakeregfile_128x64  128    flows 128N to 128N+127        flow[8:7] = N
+``u_sliceK/u_sub_bank/u_macro``     fakeregfile_128x64  128    subscribers 0 to 127          --
+``u_sliceK/u_profile/u_macro``      fakeram7_128x64     128    rate profiles 0 to 127        --
+==================================  ==================  =====  ============================  ================
 
 B runs from 0 to 7, K (the slice) and N (the flow bank) from 0 to 3. The row inside a macro is the low bits of the index: group[7:0], word[7:0], flow[6:0], subscriber[6:0] and profile[6:0]. Flows and subscribers are numbered within their slice, so the engine's flow f of lane K is flow f of slice K.
-
-No macro is the withdrawn shape. ``scripts/check_macros.tcl`` reads each netlist and fails on any macro that is not one of the four released shapes above.
 
 Software addresses
 ------------------
@@ -50,11 +50,13 @@ flow            [39:20]    peak tokens         copies and software
 flow            [47:40]    committed stamp     copies, and software's slot
 flow            [55:48]    peak stamp          copies, and software's slot
 flow            [62:56]    profile index       software
+flow            [63]       zero                written as 0
 subscriber      [19:0]     tokens              copies and software
 subscriber      [27:20]    stamp               copies, and software's slot
 subscriber      [43:28]    rate                software
 subscriber      [54:44]    burst               software
 subscriber      [59:55]    unit code           software
+subscriber      [63:60]    zero                written as 0
 ==============  =========  ==================  =============================
 
 Each flow and subscriber also has a 5-bit age in flip-flops beside the macros, which software cannot read. It is cleared with every write of its entry.
@@ -63,3 +65,10 @@ Power-up and reset
 ------------------
 
 Macro contents are random at power-up and survive both resets. Software writes every group entry, list word, state word and profile that traffic can reach before it sets CTRL bit 0. After a main reset every age is 31, so every bucket reads as full at its next copy, and the stored token counts and stamps are then replaced by that copy's write-back.
+
+Checks
+------
+
+We checked every row of this note against the RTL and memory wrappers of the release, which have not changed since commit 0edaaa9, the last commit that changed ``rtl/``. We read ``rtl/mre_pkg.sv``, the four wrappers in ``rtl/mem``, ``rtl/slice/mre_slice.sv`` and ``mre_slice_age_ring.sv``, and ``rtl/top/mre_top.sv``, ``mre_walker.sv``, ``mre_lane_register.sv`` and ``mre_config_bus.sv``. A short script, not kept in the repository, found the line behind each fact (instance and macro, bank select and row bits, the APB address decode, and the write-back words and masks), and the macro instance names were compared with the hand-offs' netlists of runs/r25.
+
+No netlist instantiates the withdrawn 256-word 1R1W shape. ``scripts/check_macros.tcl`` fails on any memory cell of a netlist that is not one of the four released shapes above, and runs/checks.rst shows it failing on a copy of the slice netlist whose register files were renamed to the withdrawn ``fakeregfile_256x64``. ``make check-macros`` runs it on each level's synthesized netlist and the routed netlist of the flow's base variant, and the ``macros`` step of ``make signoff`` on the final netlists of both hand-offs (the slice's ``eco_route2`` and the top's ``final3``). That step passed in runs/r25 (``PASS macros``). Its log lists 5 fakeregfile_128x64 and 1 fakeram7_128x64 in the slice's netlist and 2 fakeram7_256x32 and 8 fakeram_256x64 in the top's, which holds the four slices as blocks, so all 34 macros of the engine are released shapes. The flow's setup script also stops on any other shape (FLW-801).
