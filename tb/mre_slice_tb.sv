@@ -494,6 +494,67 @@ module mre_slice_tb;
     if (color_seen[RED] != 0 || color_seen[YELLOW] != 0) fail("bench: the copies after the long idle are not all green");
   endtask
 
+  // Ages at the full bound of flows whose profile changed its unit after they were written. Their
+  // stamps then give an elapsed time of two units at most, so only the age fills the buckets, and a
+  // copy of 8,000 bytes is green when full and red otherwise. T restarts at 2, so the step events
+  // below are fixed.
+  task automatic test_age_bounds();
+    localparam int LENGTH = 8000;
+    localparam int HELD_FLOW = 400;
+    localparam int HELD_FLOWS = 4;
+    localparam int RING_READS = 255;
+    profile_t long_unit;
+    profile_t short_unit;
+    profile_t middle_unit;
+    longint event_time;
+
+    long_unit.committed = bucket(29, 8, 96, 800);
+    long_unit.peak = long_unit.committed;
+    short_unit.committed = bucket(0, 8, 96, 800);
+    short_unit.peak = short_unit.committed;
+    middle_unit.committed = bucket(4, 8, 96, 800);
+    middle_unit.peak = middle_unit.committed;
+    main_reset(5);
+    write_profile(7, short_unit);
+    for (int sub = 120; sub < 124; sub++) write_sub(sub, green_bucket(), BURST_CAP);
+
+    // age 5 kept at an odd multiple of 8,192
+    // Written with stamps 94 to 96 of the 16-cycle unit, the entries reach age 5 at 16,384 and keep
+    // it through the event at 24,576. Under the 256-cycle unit they are then not full, and their
+    // stamps show at most two units.
+    wait_until(5602);
+    for (int index = 0; index < HELD_FLOWS; index++) write_flow(HELD_FLOW + index, 7, 0, 0);
+    if (flow_written[HELD_FLOW + HELD_FLOWS - 1] >= 5648) fail("bench: the age 5 writes ran late");
+    write_profile(7, middle_unit);
+    for (int index = 0; index < HELD_FLOWS; index++) begin
+      wait_until(24576 + 16 + 2 + 2 * index);
+      copy(HELD_FLOW + index, 120, LENGTH, 2);
+    end
+
+    // age 6 at every place of the flow ring
+    // Written under the long unit, whose stamps are 0, about 2^15 cycles ahead of a multiple of
+    // 2^16, the entries reach age 5 at least 2^13 cycles ahead of it and step to 6, full under the
+    // 256-cycle unit, at that multiple, where T[15:8] is 0 again. Flow plus time then takes every odd value from 3 to 511 in the first round and every
+    // even one from 4 to 512 in the second, so the reads meet all but two places of the ring while
+    // each entry still owes that step.
+    for (int round = 0; round < 2; round++) begin
+      event_time = 65536 * (round + 1);
+      write_profile(6, long_unit);
+      wait_until(event_time - 32768 + 200);
+      for (int index = 0; index < RING_READS; index++) write_flow(index + round, 6, 0, 0);
+      if (flow_written[RING_READS - 1 + round] > event_time - 20000) fail("bench: the ring writes ran late");
+      write_profile(6, middle_unit);
+      for (int index = 0; index < RING_READS; index++) begin
+        wait_until(event_time + 1 + index);
+        copy(index + round, 120 + index % 4, LENGTH, 3);
+      end
+    end
+    settle();
+    if (color_seen[GREEN] != 2 * RING_READS || color_seen[RED] != HELD_FLOWS) fail("bench: the age bound copies do not split as planned");
+    check_flow(HELD_FLOW);
+    check_flow(RING_READS);
+  endtask
+
   // MAIN
   initial begin
     profile_t green;
@@ -542,6 +603,8 @@ module mre_slice_tb;
     test_refills();
     for (int color = 0; color < 3; color++) color_seen[color] = 0;
     test_long_idle();
+    for (int color = 0; color < 3; color++) color_seen[color] = 0;
+    test_age_bounds();
     check_counters();
     settle();
     if (expect_color.num() != 0 || expect_rvalid.num() != 0) fail("bench: expected outputs are left");

@@ -765,6 +765,8 @@ module mre_tb;
   logic [31:0] request_data;
   bit request_check;
   int request_serial;
+  int setup_serial;
+  longint setup_cycle;                               // clk cycle of the latest setup phase
   int finished_serial;
   logic [31:0] finished_data;
   int finished_status;
@@ -775,6 +777,7 @@ module mre_tb;
     longint start;
     logic [31:0] rdata;
     request_serial = 0;
+    setup_serial = 0;
     finished_serial = 0;
     forever begin
       wait (request_serial != finished_serial);
@@ -785,6 +788,8 @@ module mre_tb;
       apb_paddr = request_address;
       apb_pwdata = request_write ? request_data : random32();
       start = now_t;
+      setup_cycle = now_t;
+      setup_serial = request_serial;
       status = STATUS_DROPPED;
       rdata = 32'd0;
       waited = 1;
@@ -1317,6 +1322,14 @@ module mre_tb;
     if (words_per_cycle < min_words_per_cycle) fail($sformatf("%s: %0.3f words per cycle, below %0.3f", phase, words_per_cycle, min_words_per_cycle));
   endtask
 
+  function automatic int sequence_place(int port, int id);
+    foreach (port_sequence[port][i]) begin
+      if (port_sequence[port][i] == id) return i;
+    end
+    fail($sformatf("bench: descriptor %h never reached port %0d", desc_store[id], port));
+    return -1;
+  endfunction
+
   // TESTS
 
   // Sustained workload and latency at an idle engine.
@@ -1376,6 +1389,11 @@ module mre_tb;
     logic [63:0] word;
     longint sent_before [4];
     longint drops_start;
+    longint gap;
+    longint transfer;
+    int slot_offset;
+    int shift;
+    int status;
     profile_t hold;
 
     program_green_state();
@@ -1438,6 +1456,40 @@ module mre_tb;
     feed(1, '{GROUP_EMPTY, GROUP_DISABLED});
     for (int index = 0; index < 12; index++) write_list(2030 + index % 4, {random32(), random32()});
     drain(500);
+    check_drops();
+
+    // GROUP-TABLE WRITE IN THE SLOT OF A DROPPED DESCRIPTOR
+    // A dropped descriptor alone in flight ends its walk in its drop cycle, so STATUS bit 0 must read 0
+    // after the write wherever its slot fell. The gap that the write leaves in a stream of one-word groups
+    // gives the paused cycle's offset from the setup phase. The offset moves by a cycle as the clocks
+    // drift, so the drop cycles are put on it and one cycle either side, three times over.
+    for (int c = 0; c < 4; c++) feed(c, '{0, 1, 2, 3, 4, 5, 6, 7});
+    cycles(100);
+    apb_submit(1'b1, ADDR_GROUP + 16'(4 * 507), group_entry(1'b0, 1, 1, 1, 1, 0), 1'b1);
+    wait (setup_serial == request_serial);
+    gap = -1;
+    while (gap < 0 && now_t < setup_cycle + 200) begin
+      @(negedge clk);
+      if (!enq_valid[0]) gap = now_t;
+    end
+    if (gap < 0) fail("a group-table write left no gap in a stream of one-word groups");
+    slot_offset = int'(gap - COPY_TO_ENQUEUE - setup_cycle);
+    apb_wait(value, status);
+    drain(500);
+    for (int index = 0; index < 9; index++) begin
+      shift = index % 3 - 1;
+      apb_submit(1'b1, ADDR_GROUP + 16'(4 * 507), group_entry(1'b0, 2, 2, 2, 2, index), 1'b1);
+      wait (setup_serial == request_serial);
+      transfer = setup_cycle + slot_offset + shift - COPY_TIME_DELAY;
+      if (now_t >= transfer - 1) fail("bench: the setup phase was seen too late to place a dropped descriptor");
+      @(negedge clk);
+      while (now_t < transfer - 1) @(negedge clk);
+      @(posedge clk);
+      offer(make_descriptor(0, 64, GROUP_DISABLED));
+      apb_wait(value, status);
+      cycles(10);
+      expect_read(ADDR_STATUS, 32'd0, 32'd1, "STATUS after a group-table write beside a dropped descriptor");
+    end
     check_drops();
 
     // STATE WRITES INTO A STREAM OF COPIES OF THE SAME ENTRY
@@ -1714,10 +1766,12 @@ module mre_tb;
     localparam int GROUP_AGE = 21;
     localparam int GROUP_REFILL = 22;
     localparam int GROUP_STREAM = 23;
+    localparam int GROUP_RING = 24;                  // 24 and 25, sixteen words each on lane 2
     profile_t two_units;
     profile_t fast;
     profile_t slow;
     profile_t small_rate;
+    bucket_t ring;
     logic [63:0] word;
     longint accepted;
 
@@ -1826,6 +1880,26 @@ module mre_tb;
     end
     drain(300);
 
+    // AGE 1 AT EVERY RING PLACE OF SLICE 2
+    // Thirty-two subscribers with a 16-cycle unit are met before a multiple of 1,024 cycles and again about
+    // 250 cycles after it, at age 1. Their stamps then give back 8 bytes a unit and the second copy is red,
+    // where a full bucket would pass it. Each round moves the copy times one cycle on, so the second copies
+    // meet (subscriber + T) mod 128 at all 128 values.
+    ring = bucket(0, 1, 124, 8);
+    for (int index = 0; index < 32; index++) begin
+      write_sub(2, 2 + 3 * index, ring, burst_bytes(ring));
+      write_list(64 + index, {16'd0, list_entry(400, 2 + 3 * index), 32'd0});
+    end
+    write_group(GROUP_RING, group_entry(1'b1, 0, 0, 16, 0, 64));
+    write_group(GROUP_RING + 1, group_entry(1'b1, 0, 0, 16, 0, 80));
+    for (int round = 0; round < 4; round++) begin
+      offer_aligned(make_descriptor(CLASS_CODE, 240, GROUP_RING), 1024, 924 + round);
+      offer(make_descriptor(CLASS_CODE, 240, GROUP_RING + 1));
+      offer_aligned(make_descriptor(CLASS_CODE, 240, GROUP_RING), 1024, 148 + round);
+      offer(make_descriptor(CLASS_CODE, 240, GROUP_RING + 1));
+      drain(300);
+    end
+
     for (int slice = 0; slice < 4; slice++) begin
       check_flow_state(slice, 100);
       check_flow_state(slice, 200);
@@ -1857,16 +1931,55 @@ module mre_tb;
 
   // Measured shares against the credit rule under overload, with per-class ready and back-pressure (R1, S3, S4).
   task automatic test_classes();
+    localparam int GROUP_SIXTEEN = 24;
     int shares [16];
     int limits [16];
     int words [16];
     bit offered [16];
     int first;
+    int zero_id;
+    int three_id;
 
     program_green_state();
     program_one_word_groups();
     program_two_word_groups();
+    write_group(GROUP_SIXTEEN, group_entry(1'b1, 16, 16, 16, 16, 0));
     set_enable(1'b1);
+
+    // LIMIT LOWERED WHILE A CLASS IS IDLE
+    // While class 1 walks 16 words, classes 0 and 3 wait and gain 128 a word, so class 0 stops at its limit
+    // of 512 and class 3 passes 1,000. The limit of class 3 then falls to 256 while it is idle, and the
+    // class-2 words that follow clamp its credit there. Port 0 holds the 17th class-2 word, so classes 0
+    // and 3 both wait at the boundary where it issues, and class 0 must go first.
+    clear_shares(shares, limits, words, offered);
+    shares[0] = 128;
+    shares[3] = 128;
+    limits[0] = 512;
+    limits[1] = 8192;
+    limits[2] = 8192;
+    limits[3] = 8192;
+    write_shapers(shares, limits);
+    offer(make_descriptor(1, 64, GROUP_SIXTEEN));
+    wait_offers_taken(100);
+    offer(make_descriptor(0, 64, 4));
+    offer(make_descriptor(3, 64, 5));
+    drain(500);
+    write_shaper(3, 128, 256);
+    ready_mode[0] = READY_LOW;
+    repeat (17) offer(make_descriptor(2, 64, 1));
+    wait_offers_taken(200);
+    cycles(30);
+    offer(make_descriptor(3, 64, 6));
+    offer(make_descriptor(0, 64, 7));
+    wait_offers_taken(100);
+    zero_id = (desc_class(desc_store[accepted_count - 1]) == 0) ? accepted_count - 1 : accepted_count - 2;
+    three_id = 2 * accepted_count - 3 - zero_id;
+    cycles(10);
+    ready_mode[0] = READY_HIGH;
+    drain(1000);
+    if (sequence_place(0, three_id) < sequence_place(0, zero_id)) begin
+      fail("class 3, whose limit fell to 256 while it was idle, went ahead of class 0 at 512");
+    end
 
     // SHARES 0.75 AND 0.25, TWO-WORD GROUPS
     clear_shares(shares, limits, words, offered);
@@ -2134,16 +2247,20 @@ module mre_tb;
     check_counters('{0, 1, 2});
 
     // QUEUE OCCUPANCY AFTER A RESET WITH FULL QUEUES
-    for (int round = 0; round < 2; round++) begin
+    // The second reset is low at two clk edges only, so the class queues are still full when it ends.
+    for (int round = 0; round < 3; round++) begin
       set_ready(READY_LOW, 0);
       fill_queues();
-      if (round == 0) begin
+      if (round < 2) begin
         @(posedge clk);
         #(0.45 * period_ns);
         rst_n = 1'b0;
         main_reset_asserted();
-        cycles(10);
-        #(0.3 * period_ns);
+        if (round == 0) begin
+          cycles(10);
+          #(0.3 * period_ns);
+        end
+        else #(1.9 * period_ns);
         rst_n = 1'b1;
         while (now_t < 4) @(posedge clk);
         main_reset_settled();
