@@ -15,6 +15,11 @@ ECO_SLEW_MARGIN ?= 10
 ECO_SLEW_BUFFER ?= BUFx4_ASAP7_75t_L
 ECO_HOLD_MARGIN ?= 6
 ECO_SETUP_FLOOR ?= 5
+# The branch balance's margin is tight because the port budgets count from
+# the mean of all registers: on r26's grid ECO a margin of 20 ps left 38
+# port registers over 40 ps late, and advancing them cost 33 ps of setup on
+# the enqueue ready paths, while 8 ps left 11 late and setup held.
+ECO_BRANCH_MARGIN ?= 8
 ECO_CLOCK_SLEW ?= 55
 ECO_ROUTE_HALO ?= 0.5
 ECO_CLOCK_DELAY_BUFFER ?= BUFx4_ASAP7_75t_L
@@ -42,7 +47,7 @@ $(1)_$(2)_settings := ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SLEW_BUFFER=$(ECO_S
   ECO_SETUP_FLOOR=$(ECO_SETUP_FLOOR) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_ROUTE_HALO=$(ECO_ROUTE_HALO) \
   ECO_ROUTE_SCOPE=$(5) ECO_CLOCK_DELAY='$(7)' ECO_CLOCK_DELAY_BUFFER=$(ECO_CLOCK_DELAY_BUFFER) \
   ECO_HOLD_SCENES='$(or $(11),$(ECO_HOLD_SCENES))' ECO_SPLIT_PLACE=$(or $(12),$(ECO_SPLIT_PLACE)) \
-  ECO_PORT_SKEW='$(13)' ECO_NAME_PREFIX=$(if $(filter eco_route,$(2)),,$(2)_)
+  ECO_PORT_SKEW='$(13)' ECO_BRANCH_MARGIN=$(ECO_BRANCH_MARGIN) ECO_NAME_PREFIX=$(if $(filter eco_route,$(2)),,$(2)_)
 
 $$($(1)_$(2)_spefs) &: $(3)
 	signoff run $(4) --only parasitics --out $$(dir $$($(1)_$(2)_spef_dir))

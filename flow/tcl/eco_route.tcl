@@ -149,6 +149,162 @@ foreach net [$block getNets] {
 global_route -start_incremental
 est::set_parasitics_src placement
 
+# BRANCH BALANCE
+# The clock stage balances the clock gates' branches and the slices' clock
+# pins against the free register tree by placement estimates, and after
+# routing the gated branches came 36 to 74 ps early again (runs/r26). In
+# the round that also mends port skew, each branch whose sinks come more
+# than ECO_BRANCH_MARGIN ps before the free registers' mean at some corner,
+# in sign-off's extraction, gets delay buffers in front of its gate or the
+# slice's clock pin, one a pass, until it is within the margin. The new
+# nets are timed without wires until they are routed.
+proc branch_gate {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $inst
+    }
+    if {![string match BUF* $master]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+proc slice_insertion {} {
+  set insertion [dict create]
+  foreach {corner variable} {slow BLOCK_SLOW_LIBS fast BLOCK_FAST_LIBS typical BLOCK_TYPICAL_LIBS} {
+    set stream [open $::env($variable)]
+    set text [read $stream]
+    close $stream
+    set paths {}
+    foreach kind {min max} {
+      set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $kind]
+      if {![regexp $pattern $text -> value]} {
+        utl::error FLW 943 "No $kind clock tree path in $::env($variable)"
+      }
+      lappend paths $value
+    }
+    dict set insertion $corner [expr {1e-12 * ([lindex $paths 0] + [lindex $paths 1]) / 2}]
+  }
+  return $insertion
+}
+
+# Mean latency of each branch on clk at each corner, in ps
+proc branch_means {branches slices insertion} {
+  lassign [::clock_arrival::measure clk] name latencies means
+  set by_pin [dict create]
+  dict for {pin corners} $latencies {
+    dict set by_pin [get_full_name $pin] $corners
+  }
+  foreach slice $slices {
+    set arrivals [::clock_arrival::at_vertex [lindex [[sta::find_pin $slice/clk] vertices] 0] rise]
+    if {![dict exists $arrivals clk]} {
+      utl::error FLW 944 "Slice clock pin $slice/clk has no clk arrival"
+    }
+    dict set by_pin $slice/clk [dict map {corner time} [dict get $arrivals clk] {
+      expr {$time + [dict get $insertion $corner]}
+    }]
+  }
+  set result [dict create]
+  dict for {branch pins} $branches {
+    set sums [dict create]
+    set count 0
+    foreach pin $pins {
+      if {![dict exists $by_pin $pin]} {
+        continue
+      }
+      incr count
+      dict for {corner time} [dict get $by_pin $pin] {
+        set sum [expr {[dict exists $sums $corner] ? [dict get $sums $corner] : 0.0}]
+        dict set sums $corner [expr {$sum + 1e12 * $time}]
+      }
+    }
+    if {$count} {
+      dict set result $branch [dict map {corner sum} $sums {expr {$sum / $count}}]
+    }
+  }
+  return $result
+}
+
+if {[env_var_exists_and_non_empty ECO_PORT_SKEW]} {
+  set branches [dict create]
+  set branch_inputs [dict create]
+  set slices {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      if {![string match fake* [$master getName]]} {
+        lappend slices [$inst getName]
+        dict lappend branches [$inst getName] [$inst getName]/clk
+        dict set branch_inputs [$inst getName] [$inst findITerm clk]
+      }
+      continue
+    }
+    if {![$master isSequential] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set gate [branch_gate $iterm]
+    if {$gate eq ""} {
+      dict lappend branches free [$inst getName]/CLK
+    } else {
+      dict lappend branches [$gate getName] [$inst getName]/CLK
+      dict set branch_inputs [$gate getName] [$gate findITerm CLK]
+    }
+  }
+  set insertion [slice_insertion]
+  set count 0
+  for {set pass 1} {$pass <= 6} {incr pass} {
+    set means [branch_means $branches $slices $insertion]
+    if {![dict exists $means free]} {
+      utl::error FLW 942 "The free clock tree's registers have no clk latency"
+    }
+    set reference [dict get $means free]
+    set early [dict create]
+    set worst 0.0
+    dict for {branch corners} $means {
+      set lead -1e9
+      dict for {corner time} $corners {
+        set lead [expr {max($lead, [dict get $reference $corner] - $time)}]
+      }
+      set worst [expr {max($worst, $lead)}]
+      if {$lead > $::env(ECO_BRANCH_MARGIN)} {
+        dict set early $branch $lead
+      }
+    }
+    puts [format "eco_route: branch balance pass %d, %d branches, at most %.1f ps early, %d early by over %s ps" \
+      $pass [dict size $means] $worst [dict size $early] $::env(ECO_BRANCH_MARGIN)]
+    if {![dict size $early]} {
+      break
+    }
+    dict for {branch lead} $early {
+      set input [dict get $branch_inputs $branch]
+      set location [[$input getInst] getLocation]
+      if {[[$input getInst] isBlock]} {
+        set box [$input getBBox]
+        set location [list [$box xMin] [$box yMin]]
+      }
+      set buffer [insert_buffer_before [$input getNet] $::env(ECO_CLOCK_DELAY_BUFFER) ${prefix}branch_delay_[incr count] \
+        [list $input] $location]
+      puts [format "eco_route: %s, %.1f ps early, delayed by %s" $branch $lead [$buffer getName]]
+    }
+  }
+  if {$count > 0} {
+    report_eco "branch balance"
+  }
+}
+
 # CLOCK DELAY
 # A clock net named in ECO_CLOCK_DELAY gets a buffer between its driver and
 # its loads, so that the registers below it are clocked later. This serves
