@@ -47,7 +47,7 @@ bits       field    meaning
 [8:0]      group    session group
 =========  =======  ================================
 
-A descriptor transfers in a cycle in which ``desc_valid`` is high and ``desc_ready[class]`` is high. The parser may change ``desc_data`` in any cycle without a transfer. Bit c of ``desc_ready`` for c below ``NUM_CLASSES`` is high in a cycle when class c's queue holds fewer than two descriptors at the start of that cycle, so a full queue stays not ready in the cycle in which it is granted. Bits for codes of ``NUM_CLASSES`` and above are high whenever the engine is enabled and out of reset, and such descriptors are counted in ``DROP_CLASS`` and dropped. Every bit is low while the global enable is off, and from one cycle before the main domain enters reset until it leaves it.
+A descriptor transfers in a cycle in which ``desc_valid`` is high and ``desc_ready[class]`` is high. The parser may change ``desc_data`` in any cycle without a transfer. Bit c of ``desc_ready`` for c below ``NUM_CLASSES`` is high in a cycle when class c's queue holds fewer than two descriptors at the start of that cycle, so a full queue stays not ready in the cycle in which it is granted. Bits for codes of ``NUM_CLASSES`` and above are high whenever the engine is enabled and out of reset, and such descriptors are counted in ``DROP_CLASS`` and dropped. Every bit is low while the global enable is off, and from one cycle before the main domain enters reset until it leaves it, also after a reset that ``rst_n`` holds for a single edge of ``clk``.
 
 Enqueue word
 ~~~~~~~~~~~~
@@ -277,4 +277,4 @@ port                dir  width  function
 ``cfg_rdata``       out  64     read data
 ==================  ===  =====  ==========================================================
 
-An access to spaces 0 to 2 must arrive in a cycle in which ``req_valid`` is low, and takes that slot down the pipeline. ``cfg_rvalid`` is high for one cycle when the access is done, for writes too: 8 cycles after ``cfg_valid`` for spaces 0 to 2 and 2 cycles after it for counters. ``cfg_rdata`` is valid only in that cycle. The slice outputs go low two cycles after its ``rst_n`` falls, and a copy at write-back in that cycle may still write its entry.
+An access to spaces 0 to 2 must arrive in a cycle in which ``req_valid`` is low, and takes that slot down the pipeline. ``cfg_rvalid`` is high for one cycle when the access is done, for writes too: 8 cycles after ``cfg_valid`` for spaces 0 to 2 and 2 cycles after it for counters. ``cfg_rdata`` is valid only in that cycle, and ``res_color`` only in a cycle in which ``res_valid`` is high. The slice outputs go low two cycles after its ``rst_n`` falls, and a copy at write-back in that cycle may still write its entry.

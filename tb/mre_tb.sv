@@ -2165,7 +2165,7 @@ module mre_tb;
     end
   endtask
 
-  // Main reset alone in mid-traffic at several phases (R5, R7), and a short pulse (second review, case 5).
+  // Main reset alone in mid-traffic at several phases (R5, R7), a single-edge pulse, and a short pulse (second review, case 5).
   task automatic test_reset_main();
     real assert_phase [4];
     real release_phase [4];
@@ -2247,11 +2247,19 @@ module mre_tb;
     check_counters('{0, 1, 2});
 
     // QUEUE OCCUPANCY AFTER A RESET WITH FULL QUEUES
-    // The second reset is low at two clk edges only, so the class queues are still full when it ends.
-    for (int round = 0; round < 3; round++) begin
+    // The second reset is low at two clk edges and the third at one only, so the class queues are
+    // still full when each ends.
+    for (int round = 0; round < 4; round++) begin
       set_ready(READY_LOW, 0);
       fill_queues();
-      if (round < 2) begin
+
+      // a drop count for the reset to clear
+      if (round == 2) begin
+        offer(make_descriptor(bad_class(round), 64, 1));
+        cycles(10);
+        if (drop_class_model == 0) fail("a descriptor of a dropped class code was not taken beside full queues");
+      end
+      if (round < 3) begin
         @(posedge clk);
         #(0.45 * period_ns);
         rst_n = 1'b0;
@@ -2260,15 +2268,30 @@ module mre_tb;
           cycles(10);
           #(0.3 * period_ns);
         end
-        else #(1.9 * period_ns);
+        else if (round == 1) #(1.9 * period_ns);
+        else #(0.9 * period_ns);
         rst_n = 1'b1;
+
+        // first access at the release
+        if (round == 2) apb_submit(1'b0, ADDR_CTRL, 32'd0, 1'b0);
         while (now_t < 4) @(posedge clk);
         main_reset_settled();
         for (int c = 0; c < 16; c++) offer_queue[c].delete();
 
         // The first access may wait for the crossing to leave reset.
-        expect_read(ADDR_PARAMS, 32'(NUM_CLASSES), 32'h1F, "PARAMS after a main reset");
+        if (round == 2) begin
+          apb_wait(value, status);
+          if (status != STATUS_OKAY || value[0]) begin
+            fail($sformatf("the first access after a single-edge main reset read CTRL %h with status %0d", value, status));
+          end
+          expect_read(ADDR_SHAPER, 32'd0, '1, "SHAPER[0] after a main reset");
+          expect_read(ADDR_STATUS, 32'd0, 32'd1, "STATUS after a main reset");
+          check_drops();
+        end
+        else expect_read(ADDR_PARAMS, 32'(NUM_CLASSES), 32'h1F, "PARAMS after a main reset");
         apb_bound_on = 1'b1;
+        write_shaper(0, 128, 1024);
+        write_shaper(1, 64, 1024);
         set_enable(1'b1);
       end
     end

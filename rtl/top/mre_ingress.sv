@@ -111,11 +111,13 @@ module mre_ingress
   end
 
   // READY BITS
-  // The queue occupancy counts a descriptor still in the landing register.
+  // The queue occupancy counts a descriptor still in the landing register. The bits are also
+  // held low through core_reset, because after a reset that the synchronizer sees at one edge
+  // only, sync_reset ends before core_reset has cleared the enable.
   for (genvar c = 0; c < 16; c++) begin : g_ready
     if (c < NUM_CLASSES) begin : g_queue
       always_ff @(posedge clk) begin
-        if (sync_reset) begin
+        if (sync_reset || core_reset) begin
           desc_ready[c] <= 1'b0;
         end
         else begin
@@ -125,7 +127,7 @@ module mre_ingress
     end
     else begin : g_drop
       always_ff @(posedge clk) begin
-        if (sync_reset) begin
+        if (sync_reset || core_reset) begin
           desc_ready[c] <= 1'b0;
         end
         else begin
