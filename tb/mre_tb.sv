@@ -2165,10 +2165,14 @@ module mre_tb;
     end
   endtask
 
-  // Main reset alone in mid-traffic at several phases (R5, R7), a single-edge pulse, and a short pulse (second review, case 5).
+  // Main reset alone in mid-traffic at several phases (R5, R7), single-edge pulses in mid-traffic and with full
+  // queues, and a short pulse (second review, case 5).
   task automatic test_reset_main();
     real assert_phase [4];
     real release_phase [4];
+    real fall_phase [3];
+    real rise_phase [3];
+    longint delivered_before;
     int hold [4];
     int in_flight [4];
     logic [31:0] old_entry;
@@ -2243,6 +2247,53 @@ module mre_tb;
         expect_read(ADDR_GROUP + 16'(4 * (200 + index)), old_entry, '1, "group entry after a rewrite");
       end
     end
+    drain(3000);
+    check_counters('{0, 1, 2});
+
+    // SINGLE-EDGE RESETS IN MID-TRAFFIC
+    // Every lane carries a copy each cycle, so a slice whose reset lasts one cycle has a copy at
+    // write-back in that cycle. The counters must still read 0 once the reset is over.
+    fall_phase = '{0.6, 0.15, 0.92};
+    rise_phase = '{0.1, 0.5, 0.85};
+    for (int round = 0; round < 3; round++) begin
+      for (int c = 0; c < 3; c++) feed(c, '{0, 1, 2, 3, 4, 5, 6, 7});
+      offer(make_descriptor(bad_class(round), 64, 0));
+      offer(make_descriptor(1, 64, GROUP_DISABLED));
+      delivered_before = delivered_total;
+      cycles(90 + 37 * round);
+      if (delivered_total == delivered_before) fail("no copy was sent after re-enabling the engine");
+      if (drop_class_model == 0 || drop_group_model == 0) fail("bench: no drop count for a single-edge reset to clear");
+
+      @(posedge clk);
+      #(fall_phase[round] * period_ns);
+      rst_n = 1'b0;
+      main_reset_asserted();
+      #((1.0 - fall_phase[round] + rise_phase[round]) * period_ns);
+      rst_n = 1'b1;
+
+      // first access at the release
+      apb_submit(1'b0, ADDR_CTRL, 32'd0, 1'b0);
+      while (now_t < 4) @(posedge clk);
+      main_reset_settled();
+      apb_wait(value, status);
+      if (status != STATUS_OKAY || value[0]) begin
+        fail($sformatf("the first access after a single-edge main reset in traffic read CTRL %h with status %0d", value, status));
+      end
+      apb_bound_on = 1'b1;
+
+      // registers and counters at reset values
+      expect_read(ADDR_SHAPER, 32'd0, '1, "SHAPER[0] after a single-edge main reset");
+      expect_read(ADDR_SHAPER + 16'd4, 32'd0, '1, "SHAPER[1] after a single-edge main reset");
+      check_drops();
+      check_counters('{0, 1, 2});
+
+      write_shaper(0, 128, 1024);
+      write_shaper(1, 64, 1024);
+      set_enable(1'b1);
+    end
+    delivered_before = delivered_total;
+    cycles(200);
+    if (delivered_total == delivered_before) fail("no copy was sent after re-enabling the engine");
     drain(3000);
     check_counters('{0, 1, 2});
 

@@ -29,11 +29,13 @@ module mre_slice_counters
   logic [47:0]                        write_data;
 
   // INCREMENT SELECT
-  // Decoded a cycle ahead, so the counters take the copy one cycle after its color.
+  // Decoded a cycle ahead, so the counters take the copy one cycle after its color. A copy
+  // decoded in a reset cycle is dropped, or it would count after a one-cycle reset has
+  // cleared the counters.
   always_ff @(posedge clk) begin
     for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
       for (int color_index = 0; color_index < COLORS; color_index++) begin
-        increment_hit[class_index * COLORS + color_index] <= increment && (increment_class == 4'(class_index)) && (increment_color == 2'(color_index));
+        increment_hit[class_index * COLORS + color_index] <= !reset && increment && (increment_class == 4'(class_index)) && (increment_color == 2'(color_index));
       end
     end
     increment_length_q <= increment_length;
