@@ -230,8 +230,9 @@ case                                                  outcome
                                                       Every descriptor accepted before then may be lost with its
                                                       copies, and none after. Enqueue outputs go invalid. Memory
                                                       contents stay, the time counter restarts, every age goes
-                                                      to 31 so every bucket is full, registers take their reset
-                                                      values, and the global enable is off
+                                                      to 31 so every bucket is full at its next copy unless
+                                                      software writes the entry first, registers take their
+                                                      reset values, and the global enable is off
 APB access while the main domain is in reset          completes with ``apb_pslverr`` and has no effect
 APB access in progress when ``rst_n`` is asserted     completes with OKAY if it was made before the reset, or
                                                       with ``apb_pslverr``; a write may or may not have reached

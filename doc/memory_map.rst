@@ -64,11 +64,35 @@ Each flow and subscriber also has a 5-bit age in flip-flops beside the macros, w
 Power-up and reset
 ------------------
 
-Macro contents are random at power-up and survive both resets. Software writes every group entry, list word, state word and profile that traffic can reach before it sets CTRL bit 0. After a main reset every age is 31, so every bucket reads as full at its next copy, and the stored token counts and stamps are then replaced by that copy's write-back.
+Macro contents are random at power-up and survive both resets. Software writes every group entry, list word, state word and profile that traffic can reach before it sets CTRL bit 0. A main reset sets every age to 31, so a bucket reads as full at its next copy, and that copy's write-back replaces the stored token counts and stamps. A state write after the reset clears the age of its entry, so the copies after it start from the written tokens.
 
 Checks
 ------
 
-We checked every row of this note against the RTL and memory wrappers of the release, which have not changed since commit 0edaaa9, the last commit that changed ``rtl/``. We read ``rtl/mre_pkg.sv``, the four wrappers in ``rtl/mem``, ``rtl/slice/mre_slice.sv`` and ``mre_slice_age_ring.sv``, and ``rtl/top/mre_top.sv``, ``mre_walker.sv``, ``mre_lane_register.sv`` and ``mre_config_bus.sv``. A short script, not kept in the repository, found the line behind each fact (instance and macro, bank select and row bits, the APB address decode, and the write-back words and masks), and the macro instance names were compared with the hand-offs' netlists of runs/r25.
+We checked every row of this note against the RTL and memory wrappers as they stand at commit 4575ff6. We read ``rtl/mre_pkg.sv``, the four wrappers in ``rtl/mem``, ``mre_slice.sv``, ``mre_slice_age_ring.sv``, ``mre_slice_time.sv``, ``mre_slice_stamp.sv``, ``mre_slice_refill.sv``, ``mre_slice_forward.sv``, ``mre_slice_update.sv``, ``mre_slice_bucket.sv`` and ``mre_slice_counters.sv`` in ``rtl/slice``, and ``mre_top.sv``, ``mre_walker.sv``, ``mre_list_select.sv``, ``mre_lane_register.sv``, ``mre_config_bus.sv``, ``mre_registers.sv``, ``mre_reset_sync.sv`` and ``mre_ingress.sv`` in ``rtl/top``. Each fact was traced by reading to the lines that set it, as listed below, and the macro instance names were compared with the hand-offs' netlists of runs/r25.
+
+============================================  ========================================================================
+fact                                          lines at 4575ff6
+============================================  ========================================================================
+macro cell and word count of each wrapper     ``mre_ram_256x32.sv`` 6, 11, ``mre_ram_256x64.sv`` 6, 11,
+                                              ``mre_rf_128x64.sv`` 5, 13, ``mre_ram_128x64.sv`` 6, 11
+instance names                                ``mre_top.sv`` 200-289, 493-579, ``mre_slice.sv`` 276-329, 397
+group and list bank select and row            ``mre_walker.sv`` 450-452, 459-466
+flow bank select, state and profile rows      ``mre_slice.sv`` 211-212, 251, 265-267, 279-326, 386-391, 401, 611
+lane K to slice K                             ``mre_top.sv`` 311-356, 493-579, ``mre_lane_register.sv`` 543-544
+APB regions, slice stride and entry index     ``mre_config_bus.sv`` 84-93, 101-108, 145, 196, 214
+64-bit write, low half first                  ``mre_config_bus.sv`` 94, 200-203, 216
+flow and subscriber word layout               ``mre_slice.sv`` 415, 440-443, 544-545, 616, 619
+copy write masks, stamps of a software write  ``mre_slice.sv`` 556-563, 581-590, 617, 620
+age width, clear and no read path             ``mre_slice.sv`` 334-364, 683-702, ``mre_slice_age_ring.sv`` 33, 116-118
+age 31 at reset and the full test             ``mre_slice_age_ring.sv`` 112-114, ``mre_slice.sv`` 484-487
+contents kept through both resets             the wrappers, which have no reset, ``mre_slice.sv`` 218-221, 610-620,
+                                              ``mre_walker.sv`` 453, 461, ``mre_config_bus.sv`` 121-126
+CTRL bit 0                                    ``mre_registers.sv`` 19, 46-47, 52-53, ``mre_ingress.sv`` 124, 134
+counters in flip-flops                        ``mre_slice_counters.sv`` 188-189, 210-216
+one-cycle read latency                        ``mre_slice.sv`` 279, 367-368, 376-381, 406-407
+============================================  ========================================================================
+
+Two commits changed ``rtl/`` after 0edaaa9. Commit d2631fb holds ``desc_ready`` low through the core reset in ``mre_ingress.sv``, and 6f214f8 keeps the slice counters from counting a copy decoded in a reset cycle in ``mre_slice_counters.sv``. Neither touches a macro, a bank select, the APB decode, a state word, a write mask, the ages or the CTRL register, so no row of this note depends on them.
 
 No netlist instantiates the withdrawn 256-word 1R1W shape. ``scripts/check_macros.tcl`` fails on any memory cell of a netlist that is not one of the four released shapes above, and runs/checks.rst shows it failing on a copy of the slice netlist whose register files were renamed to the withdrawn ``fakeregfile_256x64``. ``make check-macros`` runs it on each level's synthesized netlist and the routed netlist of the flow's base variant, and the ``macros`` step of ``make signoff`` on the final netlists of both hand-offs (the slice's ``eco_route2`` and the top's ``final3``). That step passed in runs/r25 (``PASS macros``). Its log lists 5 fakeregfile_128x64 and 1 fakeram7_128x64 in the slice's netlist and 2 fakeram7_256x32 and 8 fakeram_256x64 in the top's, which holds the four slices as blocks, so all 34 macros of the engine are released shapes. The flow's setup script also stops on any other shape (FLW-801).
