@@ -328,15 +328,15 @@ foreach name $::env(ECO_CLOCK_DELAY) {
 
 # PORT SKEW
 # Registers on clk's port paths that are clocked more than ECO_PORT_SKEW ps
-# before the mean of all clk registers at some corner move to a buffer of
-# their own beside their leaf's driver, and a further buffer follows while
-# any stays early. The mean and each register's latency, midway between
-# early and late, are those of the constraints' own port budgets
-# (::clock_arrival::measure, which the SDC sources); sign-off allows 5% of
-# the period around that mean. The scan ports count, since chains begin
-# and end at port registers. The new nets are timed without wires until
-# they are routed, since estimating one net on a database with SPEF
-# stopped the tool.
+# before the mean of all clk registers at some corner move to a delay
+# buffer of their own beside their leaf's driver, and a further buffer
+# follows while any stays early. The mean and each register's latency,
+# midway between early and late, are those of the constraints' own port
+# budgets (::clock_arrival::measure, which the SDC sources); sign-off
+# allows 5% of the period around that mean. The scan ports count, since
+# chains begin and end at port registers. The new nets are timed without
+# wires until they are routed, since estimating one net on a database
+# with SPEF stopped the tool.
 proc port_registers {} {
   set pins [concat \
     [get_fanout -from [get_ports {desc_valid desc_data* enq*_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}] \
@@ -393,8 +393,14 @@ if {[env_var_exists_and_non_empty ECO_PORT_SKEW]} {
       $::env(ECO_PORT_SKEW)]
 
     # Late ones, in the first pass only, move to a buffer of their leaf's
-    # cell beside the leaf's driver, driven from the leaf's input, which
-    # takes their share of the leaf's load and wire off it.
+    # cell, driven from the leaf's input net and placed beside that net's
+    # driver. The late leaves hang at the far end of a long upper net whose
+    # slew there reached 180 ps at FF (runs/r27), so the new buffer takes
+    # its input near the driver and drives the long wire itself. A buffer
+    # placed beside the leaf's driver instead lengthened that net and made
+    # its registers later. Registers that an earlier round's advance
+    # buffer drives are left there, since a second one would tap the same
+    # net at the same place.
     dict for {name loads} $late {
       set net [$block findNet $name]
       set driver [[$net getFirstOutput] getInst]
@@ -402,9 +408,17 @@ if {[env_var_exists_and_non_empty ECO_PORT_SKEW]} {
       if {$input eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
         utl::error FLW 929 "Clock net $name of late port registers is not driven by a buffer"
       }
+      if {[string match *port_advance_* [$driver getName]]} {
+        puts "eco_route: $name, [llength $loads] late port registers left on [$driver getName]"
+        continue
+      }
+      set upper [$input getFirstOutput]
+      if {$upper eq "NULL"} {
+        utl::error FLW 929 "Clock net [$input getName] above late port registers has no driver"
+      }
       set buffer [insert_buffer_before $input [[$driver getMaster] getName] ${prefix}port_advance_[incr count] $loads \
-        [$driver getLocation]]
-      puts "eco_route: $name, [llength $loads] late port registers moved to [$buffer getName]"
+        [[$upper getInst] getLocation]]
+      puts "eco_route: $name, [llength $loads] late port registers moved to [$buffer getName] beside [[$upper getInst] getName]"
     }
     if {[dict size $early] == 0} {
       break
