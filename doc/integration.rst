@@ -3,7 +3,7 @@ Oarlock-MRE integration notes
 
 The engine is ``mre_top``, a die of 257.616 x 342.63 um (88,267 um2, runs/r23) that holds four hardened policing slices (``mre_slice``, 83.808 x 166.32 um each, runs/r22) and ten memories of its own. The chip places eight engines, one per downstream port group, which take 706,136 um2 before any channel between them.
 
-The engine is not signed off. The figures below are those of the hand-offs of runs/r25 and runs/r26, each named with its run, and predate the two RTL corrections for one-edge resets. The first layout of the corrected RTL, ``make signoff`` from an empty build folder at commit 4575ff6 (runs/r27), gave a slice that passes every check once its moved figures were recorded (setup +69.0 ps, hold +6.2 ps, 60.75 mW), and a top that misses hold by 24.5 ps at FF and port skew by 15.6 ps at the ingress landing registers. Those misses, and the static drop at the node where sign-off draws each slice's power, are listed in ``signoff/pending``. The hand-off views of runs/r27 are not for integration until the top's misses are closed.
+The engine is not signed off. The figures below are those of the hand-offs of runs/r25 and runs/r26, each named with its run, and predate the two RTL corrections for one-edge resets. The latest layout of the corrected RTL, ``make signoff`` from an empty build folder at commit 5735cf8 (runs/r28), gave a slice that says SIGNOFF PASS (setup +69.0 ps, hold +6.2 ps, 60.75 mW) and a top that passes setup (+20.4 ps), hold (+2.2 ps at FF) and port skew (45.1 ps) but misses the clock slew limit at 18 ingress port registers (94.8 ps at TT against 60 ps). That miss, and the static drop at the node where sign-off draws each slice's power, are listed in ``signoff/pending``. The hand-off views of runs/r28 are not for integration until the top's miss is closed.
 
 Outline and pins
 ----------------
