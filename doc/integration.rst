@@ -3,7 +3,7 @@ Oarlock-MRE integration notes
 
 The engine is ``mre_top``, a die of 257.616 x 342.63 um (88,267 um2, runs/r23) that holds four hardened policing slices (``mre_slice``, 83.808 x 166.32 um each, runs/r22) and ten memories of its own. The chip places eight engines, one per downstream port group, which take 706,136 um2 before any channel between them.
 
-The engine is not signed off. The figures below are those of the hand-offs of runs/r25 and runs/r26, each named with its run, and predate the two RTL corrections for one-edge resets. The latest layout of the corrected RTL, ``make signoff`` from an empty build folder at commit 5735cf8 (runs/r28), gave a slice that says SIGNOFF PASS (setup +69.0 ps, hold +6.2 ps, 60.75 mW) and a top that passes setup (+20.4 ps), hold (+2.2 ps at FF) and port skew (45.1 ps) but misses the clock slew limit at 18 ingress port registers (94.8 ps at TT against 60 ps). That miss, and the static drop at the node where sign-off draws each slice's power, are listed in ``signoff/pending``. The hand-off views of runs/r28 are not for integration until the top's miss is closed.
+The engine is not signed off. The figures below are those of the hand-offs of runs/r28 where a run is named so, and of runs/r22 to runs/r26 elsewhere, which predate the two RTL corrections for one-edge resets. The latest layout of the corrected RTL, ``make signoff`` from an empty build folder at commit 5735cf8 (runs/r28), gave a slice that says SIGNOFF PASS (setup +69.0 ps, hold +6.2 ps, 60.75 mW) and a top that passes setup (+20.4 ps), hold (+2.2 ps at FF) and port skew (45.1 ps) but misses the clock slew limit at 18 ingress port registers (94.8 ps at TT against 60 ps). That miss, and the static drop at the node where sign-off draws each slice's power, are listed in ``signoff/pending``. The hand-off views of runs/r28 are not for integration until the top's miss is closed.
 
 Outline and pins
 ----------------
@@ -51,7 +51,7 @@ ports                              clock     budget              outside the eng
 scan chain 8                       apb_clk   2.5 ns each way     tester
 =================================  ========  ==================  ===============================
 
-The top's worst setup path starts at a port (``enq0_ready`` to ``u_egress0/out_word[17]``, +36.0 ps at SS, runs/r25), so the queue manager must keep to its side of the 445 ps.
+The top's worst setup path starts at a port (``enq1_ready`` to ``u_egress1/out_word[40]``, +20.4 ps at SS, runs/r28), so the queue manager must keep to its side of the 445 ps.
 
 Clocks, resets and scan
 -----------------------
@@ -125,32 +125,32 @@ Setup is at SS and hold at FF, in sign-off's own extraction, with 5% OCV and the
 ===================================================  ===========  ===========
 figure                                               value        run
 ===================================================  ===========  ===========
-top, setup                                           +36.0 ps     runs/r25
-top, hold                                            +6.0 ps      runs/r25
-top, port register skew at SS (at most 55.6 ps)      38.6 ps      runs/r25
-slice, setup                                         +112.0 ps    runs/r22
-slice, hold                                          +4.7 ps      runs/r22
-flat timing across both hand-offs, setup             +36.0 ps     runs/r25
+top, setup                                           +20.4 ps     runs/r28
+top, hold                                            +2.2 ps      runs/r28
+top, port register skew at SS (at most 55.6 ps)      45.1 ps      runs/r28
+slice, setup                                         +69.0 ps     runs/r28
+slice, hold                                          +6.2 ps      runs/r28
+flat timing across both hand-offs, setup             +20.4 ps     runs/r28
 flat timing, hold inside a slice                     +1.0 ps      runs/r25
-flat timing, hold across a slice boundary            +7.1 ps      runs/r25
+flat timing, hold across a slice boundary            +14.2 ps     runs/r28
 ===================================================  ===========  ===========
 
 SRAM paths
 ~~~~~~~~~~
 
-All four macro shapes have a typical view only (TT, 0.70 V, 25 C), with a fixed clock-to-output of 218 ps and a setup time of 50 ps. The constraints derate the memories' cell delays by 10%, so their clock-to-output is taken as 239.8 ps at SS and 196.2 ps at FF, while their setup and hold checks are used as the view states them. Every slack of a path that starts or ends at a memory, in the table above and below, is therefore an estimate. The table gives the worst slack of the paths into and out of each memory. We read it with OpenSTA on sign-off's own inputs for the r25 hand-offs (its database, extraction and ``func`` SDC at SS and FF).
+All four macro shapes have a typical view only (TT, 0.70 V, 25 C), with a fixed clock-to-output of 218 ps and a setup time of 50 ps. The constraints derate the memories' cell delays by 10%, so their clock-to-output is taken as 239.8 ps at SS and 196.2 ps at FF, while their setup and hold checks are used as the view states them. Every slack of a path that starts or ends at a memory, in the table above and below, is therefore an estimate. The table gives the worst slack of the paths into and out of each memory. We read it with OpenSTA on sign-off's own inputs for the hand-offs of runs/r28 (its final netlist and extraction, with the ``func`` SDC of ``constraints/``, at SS and FF).
 
 =============================  ==========  ==========  ==========  ==========
 memory                         into,       into,       out of,     out of,
                                setup       hold        setup       hold
 =============================  ==========  ==========  ==========  ==========
-group table, 256x32 (top)      +70.4 ps    +10.0 ps    +87.8 ps    +220.2 ps
-list banks, 256x64 (top)       +319.0 ps   +8.0 ps     +285.8 ps   +215.8 ps
-state, 128x64 1R1W (slice)     +441.8 ps   +10.6 ps    +516.7 ps   +175.2 ps
-profiles, 128x64 (slice)       +516.7 ps   +5.9 ps     +459.4 ps   +188.4 ps
+group table, 256x32 (top)      +94.8 ps    +4.4 ps     +106.7 ps   +202.5 ps
+list banks, 256x64 (top)       +293.9 ps   +11.9 ps    +231.3 ps   +204.4 ps
+state, 128x64 1R1W (slice)     +497.5 ps   +6.7 ps     +525.0 ps   +166.3 ps
+profiles, 128x64 (slice)       +525.0 ps   +6.2 ps     +425.4 ps   +178.4 ps
 =============================  ==========  ==========  ==========  ==========
 
-The tightest are the group table's address (+70.4 ps) and its read into the shaper (+87.8 ps). The read would still meet setup with a slow-corner clock-to-output of up to 327.6 ps, 1.50 times the typical figure.
+The tightest are the group table's address (+94.8 ps) and its read into the shaper (+106.7 ps). The read would still meet setup with a slow-corner clock-to-output of up to 346.5 ps, 1.59 times the typical figure.
 
 Power
 -----

@@ -80,3 +80,8 @@ Own checks
 - ``make ir-cells`` passes: 0.96% VDD and 1.38% VSS on the top's own cells, at most 0.86% within 10 um of a slice, 1.22% with the slice's own 0.36%.
 
 The layout picture of the top's hand-off is ``top_r28_handoff.png``. Release 1.0 is not declared on this run, since the top does not sign off.
+
+SRAM margins
+------------
+
+The SRAM table of the integration notes was read after the run with OpenSTA, once a level and corner, on sign-off's final netlist (``build/signoff/LEVEL/layout/final.v``) and its extraction (``parasitics/SS.spef``, ``FF.spef``), with the kit's libraries of that corner, the slice's views of ``eco_route2`` at the top, ``constraints/LEVEL.func.sdc`` and propagated clocks. For each memory shape it took the worst slack of ``find_timing_paths -path_delay max`` (SS) or ``min`` (FF) to the memories' non-clock inputs and from the memories. These are estimates, since the memories have a typical view only. The script was a scratch file and is not in the repository.
