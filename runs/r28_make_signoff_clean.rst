@@ -84,4 +84,4 @@ The layout picture of the top's hand-off is ``top_r28_handoff.png``. Release 1.0
 SRAM margins
 ------------
 
-The SRAM table of the integration notes was read after the run with OpenSTA, once a level and corner, on sign-off's final netlist (``build/signoff/LEVEL/layout/final.v``) and its extraction (``parasitics/SS.spef``, ``FF.spef``), with the kit's libraries of that corner, the slice's views of ``eco_route2`` at the top, ``constraints/LEVEL.func.sdc`` and propagated clocks. For each memory shape it took the worst slack of ``find_timing_paths -path_delay max`` (SS) or ``min`` (FF) to the memories' non-clock inputs and from the memories. These are estimates, since the memories have a typical view only. The script was a scratch file and is not in the repository.
+The SRAM table of the integration notes was read after the run with OpenSTA, once a level and corner, on sign-off's final netlist (``build/signoff/LEVEL/layout/final.v``) and its extraction (``parasitics/SS.spef``, ``FF.spef``), with the kit's libraries of that corner, the slice's views of ``eco_route2`` at the top, ``constraints/LEVEL.func.sdc`` and propagated clocks. For each memory shape it took the worst slack of ``find_timing_paths -path_delay max`` (SS) or ``min`` (FF) to the memories' non-clock inputs and from the memories. These are estimates, since the memories have a typical view only. The script is ``scripts/sram_margins.tcl``, run with ``sta`` for each level and corner, for example ``LEVEL=mre_top CORNER=slow OUT=build/signoff/mre_top SLICE_LIB=build/flow_slice/views/eco_route2/mre_slice_slow.lib sta -no_init -exit scripts/sram_margins.tcl``.
