@@ -392,15 +392,22 @@ if {[env_var_exists_and_non_empty ECO_PORT_SKEW]} {
       $pass $checked $worst_early $worst_late [llength [concat {*}[dict values $early]]] [llength [concat {*}[dict values $late]]] \
       $::env(ECO_PORT_SKEW)]
 
-    # Late ones, in the first pass only, move to a buffer of their leaf's
-    # cell, driven from the leaf's input net and placed beside that net's
-    # driver. The late leaves hang at the far end of a long upper net whose
-    # slew there reached 180 ps at FF (runs/r27), so the new buffer takes
-    # its input near the driver and drives the long wire itself. A buffer
-    # placed beside the leaf's driver instead lengthened that net and made
-    # its registers later. Registers that an earlier round's advance
-    # buffer drives are left there, since a second one would tap the same
-    # net at the same place.
+    # Late ones, in the first pass only, move to a leaf buffer of their
+    # own (the leaf driver's cell), placed at their centroid, and that
+    # buffer hangs on an advance buffer (the upper driver's cell) placed
+    # beside the driver of the net two levels above the registers, so that
+    # the registers keep the tree's depth. The late leaves hang at the far
+    # end of a long upper net whose slew there reached 180 ps at FF
+    # (runs/r27). An advance buffer beside the leaf's driver lengthened
+    # that net and made its registers later (runs/r27); one beside the
+    # upper net's driver that drove the registers itself, up to 80 um
+    # away, left 94.8 ps of clock slew at them (runs/r28). Now the long
+    # wire ends at one input pin, as the tree's own leaves do. Where the
+    # upper net's driver has no buffer above it, the advance buffer taps
+    # the upper net beside its driver and the registers are one stage
+    # deeper. Registers that an earlier round's advance buffer drives are
+    # left there, since a second one would tap the same net at the same
+    # place.
     dict for {name loads} $late {
       set net [$block findNet $name]
       set driver [[$net getFirstOutput] getInst]
@@ -416,9 +423,40 @@ if {[env_var_exists_and_non_empty ECO_PORT_SKEW]} {
       if {$upper eq "NULL"} {
         utl::error FLW 929 "Clock net [$input getName] above late port registers has no driver"
       }
-      set buffer [insert_buffer_before $input [[$driver getMaster] getName] ${prefix}port_advance_[incr count] $loads \
-        [[$upper getInst] getLocation]]
-      puts "eco_route: $name, [llength $loads] late port registers moved to [$buffer getName] beside [[$upper getInst] getName]"
+      set upper [$upper getInst]
+      set tap $input
+      set tap_driver $upper
+      set depth "the tree's depth"
+      if {[string match BUF* [[$upper getMaster] getName]] && [$upper findITerm A] ne "NULL"} {
+        set above [[$upper findITerm A] getNet]
+        if {$above ne "NULL" && [$above getFirstOutput] ne "NULL"} {
+          set tap $above
+          set tap_driver [[$above getFirstOutput] getInst]
+        }
+      }
+      if {$tap eq $input} {
+        set depth "one stage below the tree's depth"
+      }
+      set x 0
+      set y 0
+      foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        incr x $load_x
+        incr y $load_y
+      }
+      set centroid [list [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]]
+      set n [incr count]
+      set leaf [insert_buffer_before $input [[$driver getMaster] getName] ${prefix}port_advance_${n}_leaf $loads $centroid]
+      set advance_master [[$upper getMaster] getName]
+      if {![string match BUF* $advance_master]} {
+        set advance_master [[$driver getMaster] getName]
+      }
+      set advance [insert_buffer_before $tap $advance_master ${prefix}port_advance_$n \
+        [list [$leaf findITerm A]] [$tap_driver getLocation]]
+      puts [format "eco_route: %s, %d late port registers moved to %s at (%.3f, %.3f) um on %s beside %s on %s, at %s" \
+        $name [llength $loads] [$leaf getName] [expr {[lindex $centroid 0] / double([$block getDbUnitsPerMicron])}] \
+        [expr {[lindex $centroid 1] / double([$block getDbUnitsPerMicron])}] \
+        [$advance getName] [$tap_driver getName] [$tap getName] $depth]
     }
     if {[dict size $early] == 0} {
       break
