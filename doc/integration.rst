@@ -3,12 +3,12 @@ Oarlock-MRE integration notes
 
 The engine is ``mre_top``, a die of 257.616 x 342.63 um (88,267 um2, runs/r23) that holds four hardened policing slices (``mre_slice``, 83.808 x 166.32 um each, runs/r22) and ten memories of its own. The chip places eight engines, one per downstream port group, which take 706,136 um2 before any channel between them.
 
-The engine is not signed off. The figures below are those of the hand-offs of runs/r28 where a run is named so, and of runs/r22 to runs/r26 elsewhere, which predate the two RTL corrections for one-edge resets. The latest layout of the corrected RTL, ``make signoff`` from an empty build folder at commit 5735cf8 (runs/r28), gave a slice that says SIGNOFF PASS (setup +69.0 ps, hold +6.2 ps, 60.75 mW) and a top that passes setup (+20.4 ps), hold (+2.2 ps at FF) and port skew (45.1 ps) but misses the clock slew limit at 18 ingress port registers (94.8 ps at TT against 60 ps). That miss, and the static drop at the node where sign-off draws each slice's power, are listed in ``signoff/pending``. The hand-off views of runs/r28 are not for integration until the top's miss is closed.
+This note describes release 1.0, commit 8849d41, and its figures are those of ``make signoff`` from an empty build folder at that commit (runs/r29) unless another run is named. The slice says SIGNOFF PASS. The top passes every check of sign-off but the static drop at the node where sign-off draws each slice's power, which stays open as a ``tool:`` row of ``signoff/pending`` (see Static drop below), so the top says SIGNOFF OPEN and the engine is not signed off.
 
 Outline and pins
 ----------------
 
-Signals use M1 to M7. M8 and M9 carry only the chip grid. ``flow/tcl/pins_top.tcl`` places the pins by query from the die size, and the positions below are those of the top's hand-off (runs/r25), in um from the die's lower left corner. The east edge has no pins.
+Signals use M1 to M7. M8 and M9 carry only the chip grid. ``flow/tcl/pins_top.tcl`` places the pins by query from the die size, and the positions below are those of the hand-off's LEF in runs/r29, in um from the die's lower left corner. The east edge has no pins.
 
 =====  ===========  ======================================================  ======================
 edge   layer, step  pins in order                                           span
@@ -51,7 +51,7 @@ ports                              clock     budget              outside the eng
 scan chain 8                       apb_clk   2.5 ns each way     tester
 =================================  ========  ==================  ===============================
 
-The top's worst setup path starts at a port (``enq1_ready`` to ``u_egress1/out_word[40]``, +20.4 ps at SS, runs/r28), so the queue manager must keep to its side of the 445 ps.
+The top's worst setup path starts at a port (``enq1_ready`` to ``u_egress1/out_word[40]``, +16.5 ps at SS, runs/r29), so the queue manager must keep to its side of the 445 ps.
 
 Clocks, resets and scan
 -----------------------
@@ -63,7 +63,7 @@ Clocks, resets and scan
 Hand-off views
 --------------
 
-``make handoff`` builds both levels to GDS with their ECO rounds and copies each level's hand-off into ``build/handoff/mre_slice`` and ``build/handoff/mre_top``. The hand-offs are the flow variants named by ``SLICE_HANDOFF`` (``eco_route2``, the slice's second routing ECO round) and ``TOP_HANDOFF`` (``final3``, the top's second round with the slice's hand-off merged in), as built and checked in runs/r25.
+``make handoff`` builds both levels to GDS with their ECO rounds and copies each level's hand-off into ``build/handoff/mre_slice`` and ``build/handoff/mre_top``. The hand-offs are the flow variants named by ``SLICE_HANDOFF`` (``eco_route2``, the slice's second routing ECO round) and ``TOP_HANDOFF`` (``final3``, the top's second round with the slice's hand-off merged in), as built in runs/r29, whose record lists every file with its size.
 
 ==========================  ================================================================
 file                        content
@@ -125,32 +125,33 @@ Setup is at SS and hold at FF, in sign-off's own extraction, with 5% OCV and the
 ===================================================  ===========  ===========
 figure                                               value        run
 ===================================================  ===========  ===========
-top, setup                                           +20.4 ps     runs/r28
-top, hold                                            +2.2 ps      runs/r28
-top, port register skew at SS (at most 55.6 ps)      45.1 ps      runs/r28
-slice, setup                                         +69.0 ps     runs/r28
-slice, hold                                          +6.2 ps      runs/r28
-flat timing across both hand-offs, setup             +20.4 ps     runs/r28
-flat timing, hold inside a slice                     +1.0 ps      runs/r25
-flat timing, hold across a slice boundary            +14.2 ps     runs/r28
+top, setup                                           +16.5 ps     runs/r29
+top, hold                                            +3.1 ps      runs/r29
+top, port register skew at SS (at most 55.6 ps)      38.4 ps      runs/r29
+top, register clock slew at TT (at most 60 ps)       52.5 ps      runs/r29
+slice, setup                                         +69.0 ps     runs/r29
+slice, hold                                          +6.2 ps      runs/r29
+flat timing across both hand-offs, setup             +16.5 ps     runs/r29
+flat timing, hold on every path, slices included     +3.1 ps      runs/r29
+flat timing, hold across a slice boundary            +14.2 ps     runs/r29
 ===================================================  ===========  ===========
 
 SRAM paths
 ~~~~~~~~~~
 
-All four macro shapes have a typical view only (TT, 0.70 V, 25 C), with a fixed clock-to-output of 218 ps and a setup time of 50 ps. The constraints derate the memories' cell delays by 10%, so their clock-to-output is taken as 239.8 ps at SS and 196.2 ps at FF, while their setup and hold checks are used as the view states them. Every slack of a path that starts or ends at a memory, in the table above and below, is therefore an estimate. The table gives the worst slack of the paths into and out of each memory. We read it with OpenSTA on sign-off's own inputs for the hand-offs of runs/r28 (its final netlist and extraction, with the ``func`` SDC of ``constraints/``, at SS and FF).
+All four macro shapes have a typical view only (TT, 0.70 V, 25 C), with a fixed clock-to-output of 218 ps and a setup time of 50 ps. The constraints derate the memories' cell delays by 10%, so their clock-to-output is taken as 239.8 ps at SS and 196.2 ps at FF, while their setup and hold checks are used as the view states them. Every slack of a path that starts or ends at a memory, in the table above and below, is therefore an estimate. The table gives the worst slack of the paths into and out of each memory. We read it with OpenSTA on sign-off's own inputs for the hand-offs of runs/r29 (its final netlist and extraction, with the ``func`` SDC of ``constraints/``, at SS and FF).
 
 =============================  ==========  ==========  ==========  ==========
 memory                         into,       into,       out of,     out of,
                                setup       hold        setup       hold
 =============================  ==========  ==========  ==========  ==========
-group table, 256x32 (top)      +94.8 ps    +4.4 ps     +106.7 ps   +202.5 ps
-list banks, 256x64 (top)       +293.9 ps   +11.9 ps    +231.3 ps   +204.4 ps
+group table, 256x32 (top)      +107.8 ps   +9.4 ps     +110.3 ps   +202.8 ps
+list banks, 256x64 (top)       +286.8 ps   +11.5 ps    +232.4 ps   +206.6 ps
 state, 128x64 1R1W (slice)     +497.5 ps   +6.7 ps     +525.0 ps   +166.3 ps
 profiles, 128x64 (slice)       +525.0 ps   +6.2 ps     +425.4 ps   +178.4 ps
 =============================  ==========  ==========  ==========  ==========
 
-The tightest are the group table's address (+94.8 ps) and its read into the shaper (+106.7 ps). The read would still meet setup with a slow-corner clock-to-output of up to 346.5 ps, 1.59 times the typical figure.
+The tightest are the group table's address (+107.8 ps) and its read into the shaper (+110.3 ps). The read would still meet setup with a slow-corner clock-to-output of up to 350.1 ps, 1.61 times the typical figure.
 
 Power
 -----
@@ -183,11 +184,11 @@ Sign-off draws each slice's whole power (60.9 mW) at one node of the top's grid,
 ==================================================  ================  ================  =====  ===========
 where                                               VDD               VSS               limit  run
 ==================================================  ================  ================  =====  ===========
-slice, in its own sign-off                          0.36%             0.36%             0.5%   runs/r22
-top, at the node of ``u_slice3`` (sign-off)         3.65% (25.6 mV)   3.51% (24.6 mV)   2.5%   runs/r25
-top's own cells and memories (``make ir-cells``)    0.96% (6.7 mV)    1.67% (11.7 mV)   2.5%   runs/r25
-top's cells within 10 um of a slice, worst slice    0.70%             0.87%             --     runs/r25
-the same with the slice's own 0.36%                 1.06%             1.23%             3%     runs/r25
+slice, in its own sign-off                          0.36%             0.36%             0.5%   runs/r29
+top, at the node of ``u_slice3`` (sign-off)         3.65% (25.5 mV)   3.50% (24.5 mV)   2.5%   runs/r29
+top's own cells and memories (``make ir-cells``)    0.96% (6.7 mV)    1.37% (9.6 mV)    2.5%   runs/r29
+top's cells within 10 um of a slice, worst slice    0.69%             0.86%             --     runs/r29
+the same with the slice's own 0.36%                 1.05%             1.22%             3%     runs/r29
 ==================================================  ================  ================  =====  ===========
 
 Engine power
@@ -198,13 +199,13 @@ Sign-off computes power on the final netlist with its extracted parasitics, in t
 ================  ===========  ==================  ================================================
 level             power        of it, memories     run
 ================  ===========  ==================  ================================================
-slice, each       60.85 mW     45.4 mW             runs/r22 (``runs/signoff.csv``)
-top's own         67.7 mW      61.5 mW             runs/r24, runs/r25
-engine            311.07 mW    243.1 mW            runs/r24 (``runs/signoff.csv``), runs/r25
-eight engines     2,488.6 mW   1,944.4 mW          eight times the engine
+slice, each       60.75 mW     45.39 mW            runs/r29
+top's own         67.87 mW     61.49 mW            runs/r29
+engine            310.86 mW    243.05 mW           runs/r29
+eight engines     2,486.9 mW   1,944.4 mW          eight times the engine
 ================  ===========  ==================  ================================================
 
-The memories' shares are from sign-off's power report of runs/r25, whose total of 311.07 mW its record check held to the figure of runs/r24.
+The figures are read from sign-off's power reports of runs/r29 (``power/instances.tsv`` of each level). The top's total counts each slice at 60.75 mW, and its own share is the total less four slices. The memories' share of a slice is its five register files and its profile memory (27.39 mW in the kit's views) with 18 mW of the specification's estimates, and at the top its ten memories (25.49 mW) with 36 mW.
 
 To be confirmed by chip integration
 -----------------------------------

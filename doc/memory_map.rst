@@ -69,7 +69,7 @@ Macro contents are random at power-up and survive both resets. Software writes e
 Checks
 ------
 
-We checked every row of this note against the RTL and memory wrappers as they stand at commit 4575ff6. We read ``rtl/mre_pkg.sv``, the four wrappers in ``rtl/mem``, ``mre_slice.sv``, ``mre_slice_age_ring.sv``, ``mre_slice_time.sv``, ``mre_slice_stamp.sv``, ``mre_slice_refill.sv``, ``mre_slice_forward.sv``, ``mre_slice_update.sv``, ``mre_slice_bucket.sv`` and ``mre_slice_counters.sv`` in ``rtl/slice``, and ``mre_top.sv``, ``mre_walker.sv``, ``mre_list_select.sv``, ``mre_lane_register.sv``, ``mre_config_bus.sv``, ``mre_registers.sv``, ``mre_reset_sync.sv`` and ``mre_ingress.sv`` in ``rtl/top``. Each fact was traced by reading to the lines that set it, as listed below, and the macro instance names were compared with the final netlists of both levels in runs/r25.
+We checked every row of this note against the RTL and memory wrappers as they stand at commit 4575ff6. We read ``rtl/mre_pkg.sv``, the four wrappers in ``rtl/mem``, ``mre_slice.sv``, ``mre_slice_age_ring.sv``, ``mre_slice_time.sv``, ``mre_slice_stamp.sv``, ``mre_slice_refill.sv``, ``mre_slice_forward.sv``, ``mre_slice_update.sv``, ``mre_slice_bucket.sv`` and ``mre_slice_counters.sv`` in ``rtl/slice``, and ``mre_top.sv``, ``mre_walker.sv``, ``mre_list_select.sv``, ``mre_lane_register.sv``, ``mre_config_bus.sv``, ``mre_registers.sv``, ``mre_reset_sync.sv`` and ``mre_ingress.sv`` in ``rtl/top``. Each fact was traced by reading to the lines that set it, as listed below. ``git diff 4575ff6 8849d41 -- rtl`` is empty, so the same lines stand at release 1.0 (commit 8849d41). The macro instance names of the table above were compared with the final netlists of both levels in runs/r29, release 1.0's run: the slice's holds ``u_flow_bank0/u_macro`` to ``u_flow_bank3/u_macro``, ``u_sub_bank/u_macro`` and ``u_profile/u_macro``, and the top's ``u_group_ram0/u_macro``, ``u_group_ram1/u_macro``, ``u_list_bank0/u_macro`` to ``u_list_bank7/u_macro`` and ``u_slice0`` to ``u_slice3``.
 
 ============================================  ========================================================================
 fact                                          lines at 4575ff6
@@ -95,4 +95,4 @@ one-cycle read latency                        ``mre_slice.sv`` 279, 367-368, 376
 
 Two commits changed ``rtl/`` after 0edaaa9. Commit d2631fb holds ``desc_ready`` low through the core reset in ``mre_ingress.sv``, and 6f214f8 keeps the slice counters from counting a copy decoded in a reset cycle in ``mre_slice_counters.sv``. Neither touches a macro, a bank select, the APB decode, a state word, a write mask, the ages or the CTRL register, so no row of this note depends on them.
 
-No netlist instantiates the withdrawn 256-word 1R1W shape. ``scripts/check_macros.tcl`` fails on any memory cell of a netlist that is not one of the four released shapes above, and runs/checks.rst shows it failing on a copy of the slice netlist whose register files were renamed to the withdrawn ``fakeregfile_256x64``. ``make check-macros`` runs it on each level's synthesized netlist and the routed netlist of the flow's base variant, and the ``macros`` step of ``make signoff`` on the final netlists of both hand-offs (the slice's ``eco_route2`` and the top's ``final3``). That step passed in runs/r25, in runs/r27, the first layout of the RTL at 4575ff6, and in runs/r28 at 5735cf8 (``PASS macros``). Its log lists 5 fakeregfile_128x64 and 1 fakeram7_128x64 in the slice's netlist and 2 fakeram7_256x32 and 8 fakeram_256x64 in the top's, which holds the four slices as blocks, so all 34 macros of the engine are released shapes. The flow's setup script also stops on any other shape (FLW-801).
+No netlist instantiates the withdrawn 256-word 1R1W shape. ``scripts/check_macros.tcl`` fails on any memory cell of a netlist that is not one of the four released shapes above, and runs/checks.rst shows it failing on a copy of the slice netlist whose register files were renamed to the withdrawn ``fakeregfile_256x64``. ``make check-macros`` runs it on each level's synthesized netlist and the routed netlist of the flow's base variant, and the ``macros`` step of ``make signoff`` on the final netlists of both hand-offs (the slice's ``eco_route2`` and the top's ``final3``). That step passed in runs/r25, in runs/r27, the first layout of the RTL at 4575ff6, in runs/r28 at 5735cf8, and in runs/r29 at 8849d41, release 1.0 (``PASS macros``). Its log lists 5 fakeregfile_128x64 and 1 fakeram7_128x64 in the slice's netlist and 2 fakeram7_256x32 and 8 fakeram_256x64 in the top's, which holds the four slices as blocks, so all 34 macros of the engine are released shapes. The flow's setup script also stops on any other shape (FLW-801).
