@@ -16,8 +16,9 @@ bench                  runs                                        what they cov
                        ``reset_apb``, ``errors``, two ``random``   list reuse after the status bit, each reset alone
                                                                    in traffic, error responses, random mixes
 ``mre_slice_tb``       one run, ``+seed=1``                        every counter written and read back, ages from
-                                                                   reset at every ring place, step events, refills
-                                                                   of small rates, an idle past 2^17 cycles, and the
+                                                                   reset at every ring place, a one-edge reset with
+                                                                   copies in every stage, step events, refills of
+                                                                   small rates, an idle past 2^17 cycles, and the
                                                                    age bounds after a unit change
 =====================  ==========================================  ===================================================
 

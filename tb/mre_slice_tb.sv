@@ -385,6 +385,53 @@ module mre_slice_tb;
     for (int sub = 0; sub < NUM_SUBS; sub += 19) check_sub(sub);
   endtask
 
+  // A reset that rst_n holds for a single edge while copies stream through every stage. Those
+  // copies are lost, and the clears of their write-backs must not reach the ages after the reset,
+  // so every flow and subscriber is full at its next copy. The buckets are empty and use a 75 ms
+  // unit, so only the age can fill them, and each round writes them empty again.
+  task automatic short_reset();
+    rst_n = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b1;
+    expect_color.delete();
+    while (now_t < 2) @(negedge clk);
+    for (int flow = 0; flow < NUM_FLOWS; flow++) flow_reset_full[flow] = 1'b1;
+    for (int sub = 0; sub < NUM_SUBS; sub++) sub_reset_full[sub] = 1'b1;
+    for (int c = 0; c < 16; c++) begin
+      for (int color = 0; color < 3; color++) begin
+        count_packets[c][color] = 0;
+        count_bytes[c][color] = 0;
+      end
+    end
+    last_access = -100;
+    last_copy = -100;
+    last_state_write = -100;
+  endtask
+
+  task automatic test_short_reset();
+    localparam int ROUNDS = 2;
+    bucket_t empty_unit;
+    profile_t empty_units;
+    empty_unit = bucket(24, 8, 121, 1000);
+    empty_units.committed = empty_unit;
+    empty_units.peak = empty_unit;
+    write_profile(8, empty_units);
+    for (int round = 0; round < ROUNDS; round++) begin
+      for (int flow = 0; flow < NUM_FLOWS; flow++) write_flow(flow, 8, 0, 0);
+      for (int sub = 0; sub < NUM_SUBS; sub++) write_sub(sub, empty_unit, 0);
+      settle();
+      for (int index = 0; index < 20 + 37 * round; index++) copy((7 * index + round) % NUM_FLOWS, (3 * index) % NUM_SUBS, 64, 1);
+      short_reset();
+      for (int color = 0; color < 3; color++) color_seen[color] = 0;
+      for (int flow = 0; flow < NUM_FLOWS; flow++) begin
+        copy(flow, flow % NUM_SUBS, 500 + flow, flow % NUM_CLASSES);
+        @(negedge clk);
+      end
+      settle();
+      if (color_seen[RED] != 0 || color_seen[YELLOW] != 0) fail("bench: the copies after the one-edge reset are not all green");
+    end
+  endtask
+
   // Entries cleared just before an even step event owe it one step, which each takes when it
   // passes the step stage of its ring. They are met again soon after that, and the reads after
   // event g start 32g cycles later than those after the first, so that they meet every group of
@@ -597,6 +644,7 @@ module mre_slice_tb;
     write_profile(0, green);
     test_counter_writes();
     test_reset_ages();
+    test_short_reset();
     for (int color = 0; color < 3; color++) color_seen[color] = 0;
     test_step_events();
     test_short_idles();

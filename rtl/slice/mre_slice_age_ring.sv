@@ -100,9 +100,11 @@ module mre_slice_age_ring #(
 
   // ROTATE AND CLEAR
   // A cleared entry is written where it rotates to at the clearing edge, two
-  // places on from where it stands when the clear is announced.
+  // places on from where it stands when the clear is announced. A clear taken
+  // at a reset edge is dropped, because the slot that announced it is lost and
+  // its place is counted from the time base before the reset.
   always_ff @(posedge clk) begin
-    clear_q <= clear;
+    clear_q <= clear && !reset;
     clear_position <= clear_index + rotation + INDEX_WIDTH'(2);
   end
 
