@@ -47,7 +47,7 @@ bits       field    meaning
 [8:0]      group    session group
 =========  =======  ================================
 
-A descriptor transfers in a cycle in which ``desc_valid`` is high and ``desc_ready[class]`` is high. The parser may change ``desc_data`` in any cycle without a transfer. Bit c of ``desc_ready`` for c below ``NUM_CLASSES`` is high in a cycle when class c's queue holds fewer than two descriptors at the start of that cycle, so a full queue stays not ready in the cycle in which it is granted. Bits for codes of ``NUM_CLASSES`` and above are high whenever the engine is enabled and out of reset, and such descriptors are counted in ``DROP_CLASS`` and dropped. Every bit is low while the global enable is off, and from one cycle before the main domain enters reset until it leaves it, also after a reset that ``rst_n`` holds for a single edge of ``clk``.
+A descriptor transfers in a cycle in which ``desc_valid`` is high and ``desc_ready[class]`` is high. The parser may change ``desc_data`` in any cycle without a transfer. Bit c of ``desc_ready`` for c below ``NUM_CLASSES`` is high in a cycle when class c's queue holds fewer than two descriptors at the start of that cycle, so a full queue stays not ready in the cycle in which it is granted. Bits for codes of ``NUM_CLASSES`` and above are high whenever the engine is enabled and out of reset, and such descriptors are counted in ``DROP_CLASS`` and dropped. Every bit is low while the global enable is off, and from one cycle before the main domain enters reset until it leaves it, also after a reset that ``rst_n`` holds for a single edge of ``clk``. Clearing CTRL bit 0 lowers the ready bits only, and descriptors already accepted are still walked and sent.
 
 Enqueue word
 ~~~~~~~~~~~~
@@ -82,7 +82,7 @@ Each access crosses to the ``clk`` domain and back, so it takes several APB cycl
 64-bit words
 ~~~~~~~~~~~~
 
-The list, state, profile and counter windows hold 64-bit words at 8-byte steps. A write of the low half (offset 0) is held in a staging register and changes nothing. A write of the high half (offset 4) writes the whole word, with the staged low half. A read of the low half reads the whole word, returns its low half and holds its high half. A read of the high half returns the held half. The staging and holding registers are shared by all windows and are not reset, so software must finish one word before it starts the next. A high-half write that does not follow the low-half write of the same word writes an undefined low half.
+The list, state, profile and counter windows hold 64-bit words at 8-byte steps. A write of the low half (offset 0) is held in a staging register and changes nothing. A write of the high half (offset 4) writes the whole word, with the staged low half. A read of the low half reads the whole word, returns its low half and holds its high half. A read of the high half returns the held half. A low-half read that completes with ``apb_pslverr`` leaves the held half unchanged. The staging and holding registers are shared by all windows and are not reset, so software must finish one word before it starts the next. A high-half write that does not follow the low-half write of the same word writes an undefined low half.
 
 Register map
 ~~~~~~~~~~~~
@@ -108,7 +108,7 @@ address            name        reset  function
 S + 8f             FLOW[f]     --     flow state f, 0 to 511 (64 bits)
 S + 0x1000 + 8s    SUB[s]      --     subscriber state s, 0 to 127 (64 bits)
 S + 0x1400 + 8p    PROFILE[p]  --     rate profile p, 0 to 127 (64 bits)
-S + 0x1800 + 8i    COUNTER[i]  0      counter i (64 bits), see below
+S + 0x1800 + 8i    COUNTER[i]  0      counter i, 0 to 127 (64 bits), see below
 =================  ==========  =====  ============================================================
 
 S is the base of slice K: 0x8000 + 0x2000 * K. A write to STATUS or PARAMS completes with OKAY and has no effect.
@@ -178,12 +178,12 @@ bits      field                 meaning
 
 The burst is ``m * 2^e`` bytes, capped at 1,048,575. A bucket must satisfy ``B <= 31 * R``. The rules for choosing the unit are in the design plan.
 
-A software write of a state word sets the tokens and the configured fields (profile index, or unit, burst and rate) from the write data. The stamps are set from the time of the write's slot, and the written stamp bits are ignored. A read returns every field. Bits marked zero are written as zero whatever the write data holds.
+A software write of a state word sets the tokens and the configured fields (profile index, or unit, burst and rate) from the write data. The stamps are set from the time of the write's slot, in the units of the written profile index or unit code, and the written stamp bits are ignored. A read returns every field. Bits marked zero are written as zero whatever the write data holds.
 
 Counters
 ~~~~~~~~
 
-Counter index ``i`` is ``{class[3:0], color[1:0], kind}``. ``kind`` 0 is the packet count (32 bits) and 1 the byte count (48 bits), returned with zeros above. Colors are 0 green, 1 yellow, 2 red. Color 3, classes of ``NUM_CLASSES`` or more and indices of 128 or more read 0 and ignore writes. A write sets the counter. Counters wrap.
+Counter index ``i`` is ``{class[3:0], color[1:0], kind}``. ``kind`` 0 is the packet count (32 bits) and 1 the byte count (48 bits), returned with zeros above. Colors are 0 green, 1 yellow, 2 red. Color 3 and classes of ``NUM_CLASSES`` or more read 0 and ignore writes. A write sets the counter. Counters wrap.
 
 Where requests meet
 -------------------
@@ -196,11 +196,19 @@ cycles                                                processed one at a time in
 state write and copies of the same entry              the write is ordered with the copies at its slot: earlier
                                                       copies are overwritten, later copies start from the
                                                       written tokens. Copies within six cycles after the slot
-                                                      still use the old profile index or subscriber parameters
+                                                      still use the old profile index or subscriber parameters.
+                                                      If the write changes a unit code (the subscriber's, or a
+                                                      flow's through its profile index), those copies and the
+                                                      next copy after them may refill the bucket by any amount
+                                                      up to its burst
 state read and copies of the same entry               returns the entry after every copy ahead of the slot and
                                                       none behind it; where the slot falls among copies is free
 profile write and copies using the profile            copies whose profile read is after the slot use the new
-                                                      profile, earlier ones the old; the slot's place is free
+                                                      profile, earlier ones the old; the slot's place is free.
+                                                      If the write changes a unit code, the first copy of each
+                                                      flow of the profile after the slot may refill that bucket
+                                                      by any amount up to its burst, unless software writes the
+                                                      flow's state first
 list word reuse                                       safe once STATUS bit 0 reads 0 after the group-table write
                                                       that retired the old group. A word rewritten earlier may
                                                       be read by a walk still in progress
@@ -227,17 +235,24 @@ Each reset acts on its own domain. A reset of either domain returns the APB cros
 case                                                  outcome
 ====================================================  ==========================================================
 ``rst_n`` asserted in mid-traffic                     ``desc_ready`` goes low one cycle before ingress resets.
+                                                      Counting the first rising edge of ``clk`` that samples
+                                                      ``rst_n`` low as edge 1, ``desc_ready`` is low from edge
+                                                      3 and every ``enqK_valid`` from edge 4, for a reset of
+                                                      any length.
                                                       Every descriptor accepted before then may be lost with its
                                                       copies, and none after. Enqueue outputs go invalid. Memory
                                                       contents stay, the time counter restarts, every age goes
                                                       to 31 so every bucket is full at its next copy unless
                                                       software writes the entry first, registers take their
                                                       reset values, and the global enable is off
-APB access while the main domain is in reset          completes with ``apb_pslverr`` and has no effect
-APB access in progress when ``rst_n`` is asserted     completes with OKAY if it was made before the reset, or
-                                                      with ``apb_pslverr``; a write may or may not have reached
-                                                      a memory. It is never made after its response and never
-                                                      made twice
+APB access while the main domain is in reset          completes with ``apb_pslverr`` and has no effect. An
+                                                      access set up while ``rst_n`` is low may instead wait for
+                                                      the reset to end and then complete with OKAY, made after
+                                                      the reset
+APB access in progress when ``rst_n`` is asserted     completes with OKAY if it was made, before the reset or
+                                                      after it, or with ``apb_pslverr``; a write answered with
+                                                      ``apb_pslverr`` may or may not have reached a memory. It
+                                                      is never made after its response and never made twice
 ``apb_presetn`` asserted in mid-traffic               traffic goes on. An access in progress is dropped and is
                                                       never made afterwards. No access is made that the master
                                                       did not issue
@@ -248,6 +263,8 @@ first access after ``rst_n`` is released              completes normally; if it 
 first access after ``apb_presetn`` is released        waits until the crossing is released, then completes
                                                       normally
 ====================================================  ==========================================================
+
+An access that meets a main reset, or is set up after a reset of either domain ends, completes within 20 APB cycles of its setup phase or of the release of ``rst_n``, whichever is later.
 
 Policing slice ports
 --------------------

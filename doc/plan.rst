@@ -171,7 +171,7 @@ A class is active in a cycle if its queue holds a descriptor at the start of the
 - the residual ``max(0, 256 - sum of active shares)`` goes to the lowest-numbered (highest-priority) active class;
 - the class being walked pays 256.
 
-The share, residual and charge of a cycle are summed and the result is clamped to ``-M_c`` and ``+M_c`` once, so a lowered limit takes effect at the next update. Every credit is 0 after the main reset. Credit changes only in cycles that issue a word, so the credit gained equals the credit charged, whatever the back-pressure.
+In every cycle that issues a word, the credit of every class, active or not, is clamped to ``-M_c`` and ``+M_c`` once, after the share, residual and charge are added, so a lowered limit takes effect at the next issuing cycle. Every credit is 0 after the main reset. Credit changes only in cycles that issue a word, so the credit gained equals the credit charged, whatever the back-pressure.
 
 A cycle is a descriptor boundary when the walker holds no descriptor, when it issues the last word of its walk, or when the descriptor it holds is dropped for its group. A walk stalled on its last word therefore delays the next grant. At a boundary in cycle x the walker takes, among the classes whose queue held a descriptor during cycle x-1, the one with the largest credit as it stood during x-1, before that cycle's update, with ties to the lowest-numbered class. If that class's queue has since emptied, it takes the lowest-numbered non-empty class. That one-cycle lag keeps the compare tree out of the credit loop. There is no threshold, so the walker never idles while a class waits, and a class with a zero share is served whenever it is alone.
 
