@@ -69,30 +69,34 @@ Macro contents are random at power-up and survive both resets. Software writes e
 Checks
 ------
 
-We checked every row of this note against the RTL and memory wrappers as they stand at commit 4575ff6. We read ``rtl/mre_pkg.sv``, the four wrappers in ``rtl/mem``, ``mre_slice.sv``, ``mre_slice_age_ring.sv``, ``mre_slice_time.sv``, ``mre_slice_stamp.sv``, ``mre_slice_refill.sv``, ``mre_slice_forward.sv``, ``mre_slice_update.sv``, ``mre_slice_bucket.sv`` and ``mre_slice_counters.sv`` in ``rtl/slice``, and ``mre_top.sv``, ``mre_walker.sv``, ``mre_list_select.sv``, ``mre_lane_register.sv``, ``mre_config_bus.sv``, ``mre_registers.sv``, ``mre_reset_sync.sv`` and ``mre_ingress.sv`` in ``rtl/top``. Each fact was traced by reading to the lines that set it, as listed below. ``git diff 4575ff6 8849d41 -- rtl`` is empty, so the same lines stand at release 1.0 (commit 8849d41). The macro instance names of the table above were compared with the final netlists of both levels in runs/r29, release 1.0's run: the slice's holds ``u_flow_bank0/u_macro`` to ``u_flow_bank3/u_macro``, ``u_sub_bank/u_macro`` and ``u_profile/u_macro``, and the top's ``u_group_ram0/u_macro``, ``u_group_ram1/u_macro``, ``u_list_bank0/u_macro`` to ``u_list_bank7/u_macro`` and ``u_slice0`` to ``u_slice3``.
+We checked every row of this note against the RTL and memory wrappers as they stand at commit 962d265. We read ``rtl/mre_pkg.sv``, the four wrappers in ``rtl/mem``, ``mre_slice.sv``, ``mre_slice_age_ring.sv``, ``mre_slice_time.sv``, ``mre_slice_stamp.sv``, ``mre_slice_refill.sv``, ``mre_slice_forward.sv``, ``mre_slice_update.sv``, ``mre_slice_bucket.sv`` and ``mre_slice_counters.sv`` in ``rtl/slice``, and ``mre_top.sv``, ``mre_walker.sv``, ``mre_list_select.sv``, ``mre_lane_register.sv``, ``mre_config_bus.sv``, ``mre_registers.sv``, ``mre_reset_sync.sv`` and ``mre_ingress.sv`` in ``rtl/top``. Each fact was traced by reading to the lines that set it, as listed below. The macro instance names of the table above were compared with the final netlists of both levels in runs/r29, release 1.0's run: the slice's holds ``u_flow_bank0/u_macro`` to ``u_flow_bank3/u_macro``, ``u_sub_bank/u_macro`` and ``u_profile/u_macro``, and the top's ``u_group_ram0/u_macro``, ``u_group_ram1/u_macro``, ``u_list_bank0/u_macro`` to ``u_list_bank7/u_macro`` and ``u_slice0`` to ``u_slice3``.
 
 ============================================  ========================================================================
-fact                                          lines at 4575ff6
+fact                                          lines at 962d265
 ============================================  ========================================================================
 macro cell and word count of each wrapper     ``mre_ram_256x32.sv`` 6, 11, ``mre_ram_256x64.sv`` 6, 11,
-                                              ``mre_rf_128x64.sv`` 5, 13, ``mre_ram_128x64.sv`` 6, 11
+                                              ``mre_rf_128x64.sv`` 5, 8, 13, ``mre_ram_128x64.sv`` 6, 11
 instance names                                ``mre_top.sv`` 200-289, 493-579, ``mre_slice.sv`` 276-329, 397
-group and list bank select and row            ``mre_walker.sv`` 450-452, 459-466
+group and list bank select and row            ``mre_walker.sv`` 80, 152, 191-193, 198-201, 205-209, 221-224,
+                                              ``mre_list_select.sv`` 9-14, ``mre_config_bus.sv`` 239
 flow bank select, state and profile rows      ``mre_slice.sv`` 211-212, 251, 265-267, 279-326, 386-391, 401, 611
-lane K to slice K                             ``mre_top.sv`` 311-356, 493-579, ``mre_lane_register.sv`` 543-544
-APB regions, slice stride and entry index     ``mre_config_bus.sv`` 84-93, 101-108, 145, 196, 214
-64-bit write, low half first                  ``mre_config_bus.sv`` 94, 200-203, 216
-flow and subscriber word layout               ``mre_slice.sv`` 415, 440-443, 544-545, 616, 619
-copy write masks, stamps of a software write  ``mre_slice.sv`` 556-563, 581-590, 617, 620
-age width, clear and no read path             ``mre_slice.sv`` 334-364, 683-702, ``mre_slice_age_ring.sv`` 33, 116-118
-age 31 at reset and the full test             ``mre_slice_age_ring.sv`` 112-114, ``mre_slice.sv`` 484-487
+lane K to slice K                             ``mre_top.sv`` 306-364, 493-579, ``mre_lane_register.sv`` 29-30
+APB regions, slice stride and entry index     ``mre_config_bus.sv`` 84-93, 101-108, 145, 173, 196, 199, 214
+64-bit write, low half first                  ``mre_config_bus.sv`` 94, 96, 98, 200-203, 216
+flow and subscriber word layout               ``mre_slice.sv`` 388, 415, 440-443, 544-545, 616, 619
+copy write masks, stamps of a software write  ``mre_slice.sv`` 386, 395, 413-415, 556-563, 581-590, 617, 620
+age width, clear and no read path             ``mre_slice.sv`` 334-364, 683-702,
+                                              ``mre_slice_age_ring.sv`` 33, 107, 118-120
+age 31 at reset and the full test             ``mre_slice_age_ring.sv`` 107, 114-116, ``mre_slice.sv`` 484-487,
+                                              ``mre_slice_refill.sv`` 60, 87, ``mre_slice_bucket.sv`` 61-64
 contents kept through both resets             the wrappers, which have no reset, ``mre_slice.sv`` 218-221, 610-620,
-                                              ``mre_walker.sv`` 453, 461, ``mre_config_bus.sv`` 121-126
+                                              ``mre_walker.sv`` 194, 202, ``mre_config_bus.sv`` 121-126,
+                                              ``mre_top.sv`` 414
 CTRL bit 0                                    ``mre_registers.sv`` 19, 46-47, 52-53, ``mre_ingress.sv`` 124, 134
-counters in flip-flops                        ``mre_slice_counters.sv`` 188-189, 210-216
-one-cycle read latency                        ``mre_slice.sv`` 279, 367-368, 376-381, 406-407
+counters in flip-flops                        ``mre_slice_counters.sv`` 23-24, 74-75, 96-102
+one-cycle read latency                        ``mre_slice.sv`` 278-279, 367-368, 376-381, 406-407
 ============================================  ========================================================================
 
-Two commits changed ``rtl/`` after 0edaaa9. Commit d2631fb holds ``desc_ready`` low through the core reset in ``mre_ingress.sv``, and 6f214f8 keeps the slice counters from counting a copy decoded in a reset cycle in ``mre_slice_counters.sv``. Neither touches a macro, a bank select, the APB decode, a state word, a write mask, the ages or the CTRL register, so no row of this note depends on them.
+The two age rows rest on line 107 of ``mre_slice_age_ring.sv``, which drops a clear taken at a reset edge, so that after a reset of a single edge every age reads 31 and no age is cleared without a write of its entry. No row depends on the other changes after freeze, which guard assertions, hold ``desc_ready`` low through the core reset in ``mre_ingress.sv`` and drop a counter increment decoded in a reset cycle in ``mre_slice_counters.sv``.
 
 No netlist instantiates the withdrawn 256-word 1R1W shape. ``scripts/check_macros.tcl`` fails on any memory cell of a netlist that is not one of the four released shapes above, and runs/checks.rst shows it failing on a copy of the slice netlist whose register files were renamed to the withdrawn ``fakeregfile_256x64``. ``make check-macros`` runs it on each level's synthesized netlist and the routed netlist of the flow's base variant, and the ``macros`` step of ``make signoff`` on the final netlists of both hand-offs (the slice's ``eco_route2`` and the top's ``final3``). That step passed in runs/r25, in runs/r27, the first layout of the RTL at 4575ff6, in runs/r28 at 5735cf8, and in runs/r29 at 8849d41, release 1.0 (``PASS macros``). Its log lists 5 fakeregfile_128x64 and 1 fakeram7_128x64 in the slice's netlist and 2 fakeram7_256x32 and 8 fakeram_256x64 in the top's, which holds the four slices as blocks, so all 34 macros of the engine are released shapes. The flow's setup script also stops on any other shape (FLW-801).

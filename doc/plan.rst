@@ -236,9 +236,21 @@ The routed slice of the first full pass holds 5,703 um2 of cells and 1,766 um2 o
 RTL freeze
 ----------
 
-We froze the RTL at commit 8ed4a5a. The first full pass, with both clock trees, the slice's routing and sign-off and the top's global route, called for no change to the synthesized logic. It did find one fault that synthesis does not see: the top's assertions judge state before reset has acted when registers start at random, which fails the slice's gate simulation. Their guard, which now also needs the domain's reset pin released, is the first change after freeze (commit fadacbb). Synthesis reads no assertion, so the top's netlist is unchanged. The top's gate simulation, where the slices run as their RTL, then failed on the slice's assertions in the same way. The slice has no pin that is valid from time zero, so its checks now wait for four cycles of reset in a row, counted by a flag that drives nothing (commits 454999e and 0edaaa9). Synthesis removes the flag, but it moves Yosys's internal numbering, so the slice maps to a different, equivalent netlist from this RTL; the routed slice keeps the netlist synthesized before the change. Any change after freeze needs a reason from a report, a review or a failing test, named in its commit.
+We froze the RTL at commit 8ed4a5a. A change after freeze needs a reason from a report, a review or a failing test, named in its commit. The changes since then touch assertions and what a main reset leaves behind, and none changes a port, a memory, the pipeline or the floorplan:
 
-Two later changes came from failing tests of resets that ``rst_n`` holds for a single edge of ``clk``. The ingress ready bits are held low through the core reset as well as the synchronizer's reset, since they rose for a cycle with the global enable off (commit d2631fb). The slice's counters drop a copy whose increment is decoded in a reset cycle, since it was counted after the counters had cleared (commit 6f214f8). Both change the synthesized netlists of their levels. The layouts of runs/r26 and earlier predate them, and ``make signoff`` from an empty build folder at commit 4575ff6 (runs/r27) is the first layout of both.
+=====================================================  ======================  ======================================================
+change                                                 unit                    failing case
+=====================================================  ======================  ======================================================
+assertions wait until the domain's reset pin is        top units, and          gate simulation with registers starting at random
+released, and in the slice for four reset cycles in    ``mre_slice``           judged state before reset had acted
+a row (a flag that synthesis removes)
+ready bits held low through the core reset as well     ``mre_ingress``         after a one-edge reset the ready bits rose for a cycle
+as the synchronizer's reset                                                    with the global enable off
+a counter increment decoded in a reset cycle is        ``mre_slice_counters``  after a one-edge reset a copy was counted after the
+dropped                                                                        counters had cleared
+a write-back clear taken at a reset edge is dropped    ``mre_slice_age_ring``  after a one-edge reset the clear zeroed the age of an
+                                                                               unrelated flow or subscriber
+=====================================================  ======================  ======================================================
 
 Clocks and resets
 -----------------
