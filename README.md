@@ -4,7 +4,7 @@ Oarlock-MRE is the downstream multicast replication and policing engine of a cab
 
 ![The routed engine: the four slices in the corners, the list banks in two columns in the centre, ingress and the group table to the north, egress to the south](runs/top_r29_handoff.png)
 
-**Release 1.0** is commit 8849d41, tagged `v1.0`. `make signoff` ran there from an empty build folder in one start (runs/r29), and every figure below comes from that run unless another run is named. Later commits change only documents and run records. The slice says SIGNOFF PASS. The top says SIGNOFF OPEN, so the engine is not signed off: every check of the top passes except the static drop, which stays open as a `tool:` row because the command draws each slice's whole power at one node of the top's grid (see Open items). The project's own checks all pass.
+**Release 1.0** is commit 8849d41. `make signoff` ran there from an empty build folder in one start (runs/r29), and every figure below comes from that run unless another run is named. Commit 962d265 changes the slice's RTL after it: a write-back clear of an age that falls on a reset edge is now dropped, since after a reset of a single edge it zeroed the age of an unrelated flow or subscriber. The layout and sign-off of 962d265 have not been run, so the figures below are release 1.0's and the later RTL is not signed off. The slice says SIGNOFF PASS. The top says SIGNOFF OPEN, so the engine is not signed off: every check of the top passes except the static drop, which stays open as a `tool:` row because the command draws each slice's whole power at one node of the top's grid (see Open items). The project's own checks all pass.
 
 ## Targets and results
 
