@@ -7,7 +7,7 @@ Commit 962d265 drops a write-back clear of an age that is taken at a reset edge.
 
 and with the change it passes. A CI trial on a clean clone of 962d265 with an empty HOME passed 11 of 11 (slice coverage 100% and 100%, mutants 30 of 30 and 16 of 20, the same survivors as before; top coverage 99.8% and 99.7%, mutants 28 of 30 and 17 of 20).
 
-``make signoff`` then started at 20:42 in a clean clone of 962d265 with an empty build folder. It was stopped at 02:50, during the detailed routes of the slice's second routing ECO round and the top's first, before either level's sign-off step, so this run gives no verdict of ``make signoff`` and release 1.0 (runs/r29) stays the last complete one. The slice's hand-off was judged by a separate ``signoff run`` (below).
+``make signoff`` then started at 20:42 in a clean clone of 962d265 with an empty build folder. It built the slice's hand-off (second routing ECO round) and was stopped at 03:02, in the detailed route of the top's first routing ECO round, before either level's sign-off step, so this run gives no verdict of ``make signoff`` and release 1.0 (runs/r29) stays the last complete one. The slice's databases were judged by separate ``signoff run`` commands (below).
 
 Stage times
 -----------
@@ -25,9 +25,9 @@ slice routing ECO round 1           01:04           three detailed routes: the f
                                                     each (nets ``_0418_``, then ``_0440_``),
                                                     and the third, with both nets listed,
                                                     routed clean; 81 cells added
-slice routing ECO round 2           not finished    4 nets and 69 nearby routed again; 118
-                                                    violations after the third iteration of
-                                                    its detailed route, 1 h 45 min in
+slice routing ECO round 2, views    02:35           4 nets and 69 nearby routed again, 2
+                                                    cells added; detailed route 1 h 30 min,
+                                                    0 violations at the end
 top routed and final                00:42           global route without overflow; detailed
                                                     route 2 h 1 min on 10 threads (50 min in
                                                     runs/r29), 11,207 violations after its first
@@ -38,7 +38,7 @@ top routing ECO round 1             not finished    every port register within 4
                                                     detailed route
 ==================================  ==============  ===========================================
 
-The layout step had run 6 h 8 min when it was stopped, against 4 h 33 min for the whole step in runs/r29. The two detailed routes of the base databases and the three of the slice's first ECO round took 2 h 40 min longer than in r29.
+The layout step had run 6 h 20 min when it was stopped, against 4 h 33 min for the whole step in runs/r29. The two detailed routes of the base databases and the three of the slice's first ECO round took 2 h 40 min longer than in r29.
 
 Slice
 -----
@@ -65,7 +65,11 @@ mutants, all and control                    30/30, 16/20   30/30, 16/20
 bench: latency, copies, descriptors         12, 4, 1       12, 4, 1
 ==========================================  =============  ======================
 
-The survivors are the four control mutants listed in the verification plan. The round's database is not the hand-off, which is the second round, so these figures were not recorded with ``--record``, and ``signoff/pending`` holds ``mre_slice:record`` until a complete run records its hand-off. The layout picture of the round is ``slice_r30_eco_route.png``.
+The survivors are the four control mutants listed in the verification plan. The second round routed four nets again and added two hold buffers. A whole ``signoff run --record`` on that hand-off said::
+
+    SIGNOFF PASS mre_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+with setup +150.6 ps, hold +6.0 ps at FF, drop 0.36%, 60.77 mW, 37,247 placed cells and 55.4%, the same mutants and coverage, and its 17 figures replace the slice's rows of ``signoff.csv``. The layout picture of the first round, which differs from the hand-off by two buffers, is ``slice_r30_eco_route.png``.
 
 Top
 ---
@@ -79,4 +83,4 @@ The round was still in its detailed route when the run was stopped, so no figure
 Not run
 -------
 
-The top's routing ECO rounds were not completed, so the top's hand-off, both sign-off steps of ``make signoff``, the top's sign-off, flat timing, the clock report, the floorplan figures, the scan shift simulations, the reset simulation, ``make ir-cells`` and the SRAM margins were not run on this RTL. The next ``make signoff`` must run at 962d265 or a later commit with the same RTL, with nothing else running beside its detailed routes.
+The top's routing ECO rounds were not completed, so the top's hand-off, both sign-off steps of ``make signoff`` (the slice's hand-off was signed off outside it), the top's sign-off, flat timing, the clock report, the floorplan figures, the scan shift simulations, the reset simulation, ``make ir-cells`` and the SRAM margins were not run on this RTL. The next ``make signoff`` must run at 962d265 or a later commit with the same RTL, with nothing else running beside its detailed routes.

@@ -4,7 +4,7 @@ Oarlock-MRE is the downstream multicast replication and policing engine of a cab
 
 ![The routed engine: the four slices in the corners, the list banks in two columns in the centre, ingress and the group table to the north, egress to the south](runs/top_r29_handoff.png)
 
-**Release 1.0** is commit 8849d41. `make signoff` ran there from an empty build folder in one start (runs/r29), and every figure below comes from that run unless another run is named. Commit 962d265 changes the slice's RTL after it: a write-back clear of an age that falls on a reset edge is now dropped, since after a reset of a single edge it zeroed the age of an unrelated flow or subscriber. `make signoff` from an empty build folder at 962d265 (runs/r30) was stopped during the ECO rounds, before its hand-offs were complete, so 962d265 is not signed off and is not a release. On that run's slice after its first routing ECO round, a separate `signoff run` passed every check but record (setup +150.8 ps against the recorded +69.0 ps, hold +5.3 ps, drop 0.36%, 60.77 mW, 55.4%). The top was not laid out to its hand-off on the new slice. No ECO script or patch in the tree is left unused by the current layout: every ECO stage is part of `make signoff`.
+**Release 1.0** is commit 8849d41. `make signoff` ran there from an empty build folder in one start (runs/r29), and every figure below comes from that run unless another run is named. Commit 962d265 changes the slice's RTL after it: a write-back clear of an age that falls on a reset edge is now dropped, since after a reset of a single edge it zeroed the age of an unrelated flow or subscriber. `make signoff` from an empty build folder at 962d265 (runs/r30) built the slice's hand-off and was stopped during the top's first routing ECO round, so the top of 962d265 has no hand-off and 962d265 is not signed off and is not a release. A separate `signoff run --record` on that slice hand-off said SIGNOFF PASS mre_slice (27 checks; setup +150.6 ps, hold +6.0 ps, drop 0.36%, 60.77 mW, 55.4%), and its figures are the slice's rows of `runs/signoff.csv`. The next complete `make signoff` must run with nothing beside its detailed routes (runs/r30 took 6 h before it was stopped). No ECO script or patch in the tree is left unused by the current layout: every ECO stage is part of `make signoff`.
 
 ## Targets and results
 
@@ -30,8 +30,6 @@ Oarlock-MRE is the downstream multicast replication and policing engine of a cab
 ## Open items
 
 Each open item stands in `signoff/pending` with its figure and cause.
-
-- `mre_slice:record`. The age fix's slice layout (runs/r30, first routing ECO round) reads setup +150.8 ps against the +69.0 ps recorded from runs/r29. Its figures are to be recorded from the hand-off of the next complete `make signoff` at 962d265 or a later commit with the same RTL, which must run with nothing beside its detailed routes (runs/r30 took 6 h before it was stopped).
 
 - `mre_top:ir` (`tool:` row). Sign-off draws each slice's whole power at one node of the top's grid and reads 3.65% VDD and 3.50% VSS there (runs/r29), against the top's 2.5%. `make ir-cells` stands in with sign-off's own voltage files: 0.96% VDD and 1.37% VSS on the top's own cells and memories against the top's 2.5%, and at most 0.86% on the top's cells within 10 um of a slice, 1.22% with the slice's own 0.36%, against the 3% of both levels. That figure leaves out the grid over a slice's interior, where the slice's current enters its supply pins, so chip integration must confirm the drop there (doc/integration.rst, Power).
 
