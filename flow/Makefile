@@ -21,6 +21,17 @@ OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
 slice_route_cores := 10
 top_route_cores := 10
 
+# Each detailed route books the memory that it peaked at with these threads
+# (GB), and waits until the routes already running leave room for it
+# (scripts/route_slot.sh). The top's first routing ECO round was killed
+# for want of memory beside the slice's second (runs/r30). The slice's ECO
+# rounds also run at a lower priority, since the top's chain is the longer.
+route_slots := $(BUILD)/route_slots
+slice_route_memory := 16
+top_route_memory := 24
+slice_eco_route_memory := 18
+top_eco_route_memory := 34
+
 # LEVELS
 slice_config := $(MRE_ROOT)/flow/mre_slice/config.mk
 top_config := $(MRE_ROOT)/flow/mre_top/config.mk
@@ -118,7 +129,8 @@ $($(1)_results)/5_1_grt.odb: $($(1)_results)/4_cts.odb $($(1)_work)/stamps/route
 	+$(call orfs,$(1)) do-5_1_grt
 
 $($(1)_results)/5_route.odb: $($(1)_results)/5_1_grt.odb
-	+$(call orfs,$(1)) NUM_CORES=$($(1)_route_cores) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	+ROUTE_SLOTS=$(route_slots) bash $(MRE_ROOT)/scripts/route_slot.sh $($(1)_route_memory) && \
+	  $(call orfs,$(1)) NUM_CORES=$($(1)_route_cores) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $($(1)_results)/6_final.odb: $($(1)_results)/5_route.odb $($(1)_work)/stamps/finish
 	+$(call orfs,$(1)) do-finish

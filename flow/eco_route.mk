@@ -59,9 +59,9 @@ $$($(1)_$(2))/6_final.gds: $(3) $$($(1)_$(2)_spefs) $($(1)_work)/stamps/$(2) $(9
 	rm -rf $$($(1)_$(2)) $($(1)_work)/logs/asap7/mre_$(1)/$(2) $($(1)_work)/reports/asap7/mre_$(1)/$(2) $$($(1)_$(2)_retry)
 	+for attempt in $$$$(seq $(ECO_ATTEMPTS)); do \
 	  listed=$$$$(cat $$($(1)_$(2)_retry) 2>/dev/null | wc -l); \
-	  $$(call orfs,$(1)) FLOW_VARIANT=$(2) CORNERS='slow fast typical' \
+	  $(if $(filter slice,$(1)),nice -n 10) $$(call orfs,$(1)) FLOW_VARIANT=$(2) CORNERS='slow fast typical' \
 	    ECO_SOURCE=$(3) ECO_SPEF_DIR=$$($(1)_$(2)_spef_dir) ECO_RETRY_LIST=$$($(1)_$(2)_retry) \
-	    $$($(1)_$(2)_settings) NUM_CORES=$(8) \
+	    $$($(1)_$(2)_settings) NUM_CORES=$(8) ROUTE_SLOTS=$(route_slots) ECO_ROUTE_MEMORY=$($(1)_eco_route_memory) \
 	    RUN_SCRIPT=$(MRE_ROOT)/flow/tcl/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route_$$$$attempt $(10) run && break; \
 	  test $$$$(cat $$($(1)_$(2)_retry) 2>/dev/null | wc -l) -gt $$$$listed || exit 1; \
 	  test $$$$attempt -lt $(ECO_ATTEMPTS) || exit 1; \
@@ -102,11 +102,14 @@ slice_eco_views := $(slice_work)/views/eco
 slice_eco_view_files := $(addprefix $(slice_eco_views)/,$(slice_view_names))
 
 # SLICE HAND-OFF
-# The slice's hand-off is the flow variant named here: the second round of
-# its routing ECO. On the frozen outline the first round left hold 0.8 ps
-# short at one endpoint, which the second mended (runs/r22). The slice of
-# runs/r20, on the earlier outline, needed the third.
-SLICE_HANDOFF ?= eco_route2
+# The slice's hand-off is the flow variant named here: the first round of
+# its routing ECO. Sign-off passes every check on that round of the RTL
+# with the dropped reset-edge clear (hold +5.3 ps at FF, runs/r30), so the
+# second round, which only widened that hold margin, is left out of the
+# build. Release 1.0 took the second round (runs/r22, runs/r29), whose
+# first round left hold 0.8 ps short, and the slice of runs/r20, on the
+# earlier outline, needed the third.
+SLICE_HANDOFF ?= eco_route
 slice_final := $(slice_work)/results/asap7/mre_slice/$(SLICE_HANDOFF)
 slice_final_views := $(slice_work)/views/$(SLICE_HANDOFF)
 slice_final_view_files := $(addprefix $(slice_final_views)/,$(slice_view_names))
@@ -157,7 +160,9 @@ top-eco-grid: $(top_eco_grid)/6_final.gds
 TOP_ECO_HOLD_MARGIN ?= 8
 TOP_ECO_CLOCK_DELAY ?=
 TOP_ECO_PORT_SKEW ?= 40
-top_eco_route_cores := 10
+# The top's rounds route alone, after the slice's last round, so they take
+# twelve threads where the base route takes ten.
+top_eco_route_cores := 12
 $(eval $(call eco_route,top,eco_route,$(top_eco_grid)/6_final.odb,signoff/mre_top.toml -D top_variant=eco_grid -D slice_stage=eco -D slice_variant=eco,changed,$(TOP_ECO_HOLD_MARGIN),$(TOP_ECO_CLOCK_DELAY),$(top_eco_route_cores),$(slice_eco_view_files) $(top_eco_grid)/6_final.gds,SLICE_VIEWS=$(slice_eco_views) SLICE_GDS=$(slice_eco)/6_final.gds,,,$(TOP_ECO_PORT_SKEW)))
 
 # SECOND ROUNDS

@@ -1,13 +1,13 @@
 include = "signoff/mre_slice.limits.toml"
 design = "designs/mre_slice.json"
 
-# The hand-off is the slice after the second round of its routing ECO
-# (make slice-eco-route2, runs/r22), which starts from the first (make
-# slice-eco-route), which starts from the threshold-swap ECO. -D
-# variant=eco_route judges the first round, -D variant=eco the
-# threshold-swap ECO and -D variant=base the routed slice.
+# The hand-off is the slice after the first round of its routing ECO
+# (make slice-eco-route, runs/r30), which starts from the threshold-swap
+# ECO. -D variant=eco_route2 judges the second round (release 1.0's
+# hand-off), -D variant=eco the threshold-swap ECO and -D variant=base the
+# routed slice.
 [vars]
-variant = "eco_route2"
+variant = "eco_route"
 
 [files]
 synth = "build/flow_slice/results/asap7/mre_slice/base/1_2_yosys.v"

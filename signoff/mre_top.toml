@@ -3,8 +3,8 @@ design = "designs/mre_top.json"
 patience = 4
 
 # The hand-off is the top after the second round of its routing ECO, with
-# the slice's hand-off, its second round, merged in (make
-# top-integrate-final3; runs/r25).
+# the slice's hand-off, its first round, merged in (make
+# top-integrate-final3).
 # The slice's LEF is the abstract that the top was routed against
 # (slice_lef_stage), the threshold-swap ECO's: the routing ECOs' own
 # abstracts have the same pins and obstructions that lie inside it
@@ -20,8 +20,8 @@ patience = 4
 # netlist alone, -D top_stage=4_cts.
 [vars]
 slice_lef_stage = "eco"
-slice_stage = "eco_route2"
-slice_variant = "eco_route2"
+slice_stage = "eco_route"
+slice_variant = "eco_route"
 top_variant = "final3"
 top_stage = "6_final"
 

@@ -788,6 +788,7 @@ if {[llength $unguided] > 0} {
 puts "eco_route: $to_route nets to route, each pin within its net's guides"
 
 # DETAILED ROUTE
+puts [exec bash $::env(MRE_ROOT)/scripts/route_slot.sh $::env(ECO_ROUTE_MEMORY)]
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
   -droute_end_iter 64 -verbose 1]
 # A pin without an access point (DRT-1231) is read from the log, since the
@@ -826,6 +827,7 @@ for {set round 1} {$round <= $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_ante
   repair_antennas
   detailed_route {*}$route_args
 }
+file delete $::env(ROUTE_SLOTS)/[pid]
 set violations [drt::detailed_route_num_drvs]
 if {$violations > 0} {
   utl::error FLW 913 "Detailed route ends with $violations violations ($::env(REPORTS_DIR)/5_route_drc.rpt)"
