@@ -99,4 +99,4 @@ one-cycle read latency                        ``mre_slice.sv`` 278-279, 367-368,
 
 The two age rows rest on line 107 of ``mre_slice_age_ring.sv``, which drops a clear taken at a reset edge, so that after a reset of a single edge every age reads 31 and no age is cleared without a write of its entry. No row depends on the other changes after freeze, which guard assertions, hold ``desc_ready`` low through the core reset in ``mre_ingress.sv`` and drop a counter increment decoded in a reset cycle in ``mre_slice_counters.sv``.
 
-No netlist instantiates the withdrawn 256-word 1R1W shape. ``scripts/check_macros.tcl`` fails on any memory cell of a netlist that is not one of the four released shapes above, and runs/checks.rst shows it failing on a copy of the slice netlist whose register files were renamed to the withdrawn ``fakeregfile_256x64``. ``make check-macros`` runs it on each level's synthesized netlist and the routed netlist of the flow's base variant, and the ``macros`` step of ``make signoff`` on the final netlists of both hand-offs (the slice's ``eco_route2`` and the top's ``final3``). That step passed in runs/r25, in runs/r27, the first layout of the RTL at 4575ff6, in runs/r28 at 5735cf8, and in runs/r29 at 8849d41, release 1.0 (``PASS macros``). Its log lists 5 fakeregfile_128x64 and 1 fakeram7_128x64 in the slice's netlist and 2 fakeram7_256x32 and 8 fakeram_256x64 in the top's, which holds the four slices as blocks, so all 34 macros of the engine are released shapes. The flow's setup script also stops on any other shape (FLW-801).
+No netlist instantiates the withdrawn 256-word 1R1W shape. ``scripts/check_macros.tcl`` fails on any memory cell of a netlist that is not one of the four released shapes above, and runs/checks.rst shows it failing on a copy of the slice netlist whose register files were renamed to the withdrawn ``fakeregfile_256x64``. ``make check-macros`` runs it on each level's synthesized netlist and the routed netlist of the flow's base variant, and the ``macros`` step of ``make signoff`` on the final netlists of both hand-offs (the flow variants that ``SLICE_HANDOFF`` and ``TOP_HANDOFF`` name, ``eco_route2`` and ``final3`` at release 1.0). That step passed in runs/r25, in runs/r27, the first layout of the RTL at 4575ff6, in runs/r28 at 5735cf8, and in runs/r29 at 8849d41, release 1.0 (``PASS macros``). Its log lists 5 fakeregfile_128x64 and 1 fakeram7_128x64 in the slice's netlist and 2 fakeram7_256x32 and 8 fakeram_256x64 in the top's, which holds the four slices as blocks, so all 34 macros of the engine are released shapes. The flow's setup script also stops on any other shape (FLW-801). At the RTL of 962d265 no complete ``make signoff`` has run yet. The script passes on the slice's first routing ECO round of runs/r30, its hand-off from 0161a39 on (5 fakeregfile_128x64 and 1 fakeram7_128x64), and has not run on a top with that slice.

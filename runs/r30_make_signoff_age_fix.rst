@@ -1,5 +1,5 @@
-r30: make signoff from an empty build folder at commit 962d265, stopped during the top's ECO rounds
-===================================================================================================
+r30: make signoff from an empty build folder at commit 962d265, the top's first routing ECO round killed for want of memory
+===========================================================================================================================
 
 Commit 962d265 drops a write-back clear of an age that is taken at a reset edge. After a reset that ``rst_n`` held for one edge of ``clk``, the clear registered at that edge zeroed, at the next edge, the age at a ring place counted from the time base before the reset, so an unrelated flow or subscriber lost its full refill and its next copy came out yellow or red. The slice's bench gained ``test_short_reset``, which streams copies through every stage, holds ``rst_n`` low for one edge and then needs every flow and subscriber full at its next copy. On the RTL before the change it fails::
 
@@ -7,7 +7,12 @@ Commit 962d265 drops a write-back clear of an age that is taken at a reset edge.
 
 and with the change it passes. A CI trial on a clean clone of 962d265 with an empty HOME passed 11 of 11 (slice coverage 100% and 100%, mutants 30 of 30 and 16 of 20, the same survivors as before; top coverage 99.8% and 99.7%, mutants 28 of 30 and 17 of 20).
 
-``make signoff`` then started at 20:42 in a clean clone of 962d265 with an empty build folder. It built the slice's hand-off (second routing ECO round) and was stopped at 03:02, in the detailed route of the top's first routing ECO round, before either level's sign-off step, so this run gives no verdict of ``make signoff`` and release 1.0 (runs/r29) stays the last complete one. The slice's databases were judged by separate ``signoff run`` commands (below).
+``make signoff`` then started at 20:42 in a clean clone of 962d265 with an empty build folder. It built the slice's hand-off (second routing ECO round). At 02:05 the kernel killed the detailed route of the top's first routing ECO round for want of memory, while the slice's second round routed beside it on the 47 GB machine::
+
+    Out of memory: Killed process 32717 (openroad.bin) total-vm:29749944kB, anon-rss:28721232kB
+    make[2]: *** [flow/eco_route.mk:162: build/flow_top/results/asap7/mre_top/eco_route/6_final.gds] Error 1
+
+The layout step failed at 02:27, once the slice's round had ended. The later steps of ``make signoff`` ran on what there was: the slice's sign-off passed every check but record (below), and every step that needs the top's hand-off failed, so the run ended at 03:00 with 1 of 11 steps passed (the slice's scan shift). This run gives no verdict on the top, and release 1.0 (runs/r29) stays the last complete run. The kill was read from the kernel's log only after runs/r31; until then this record said that the run had been stopped by hand at 03:02, which was wrong.
 
 Stage times
 -----------
@@ -33,12 +38,14 @@ top routed and final                00:42           global route without overflo
                                                     runs/r29), 11,207 violations after its first
                                                     iteration, 0 at the end
 top grid ECO                        00:48
-top routing ECO round 1             not finished    every port register within 40 ps after
+top routing ECO round 1             02:05, killed   every port register within 40 ps after
                                                     three port skew passes; 7,334 nets in its
-                                                    detailed route
+                                                    detailed route, 9,187 violations after
+                                                    its first iteration; killed for want of
+                                                    memory in its second
 ==================================  ==============  ===========================================
 
-The layout step had run 6 h 20 min when it was stopped, against 4 h 33 min for the whole step in runs/r29. The two detailed routes of the base databases and the three of the slice's first ECO round took 2 h 40 min longer than in r29.
+The layout step had run 5 h 45 min when it failed, against 4 h 33 min for the whole step in runs/r29. The two detailed routes of the base databases and the three of the slice's first ECO round took 2 h 40 min longer than in r29. runs/r31 repeated the same routes with nothing beside them in the same times, so the machine, not the CI trial, set them.
 
 Slice
 -----
@@ -78,9 +85,9 @@ The top's base database routed clean on the frozen outline against the new slice
 
     eco_route: port skew pass 3, 332 port registers, at most 31.1 ps early and 33.5 ps late, 0 early and 0 late by over 40 ps
 
-The round was still in its detailed route when the run was stopped, so no figure of the top's hand-off exists for this RTL.
+The round's detailed route was killed in its second iteration (4,944 violations at half of it, 26.0 GB), so no figure of the top's hand-off exists for this RTL.
 
 Not run
 -------
 
-The top's routing ECO rounds were not completed, so the top's hand-off, both sign-off steps of ``make signoff`` (the slice's hand-off was signed off outside it), the top's sign-off, flat timing, the clock report, the floorplan figures, the scan shift simulations, the reset simulation, ``make ir-cells`` and the SRAM margins were not run on this RTL. The next ``make signoff`` must run at 962d265 or a later commit with the same RTL, with nothing else running beside its detailed routes.
+The top's routing ECO rounds were not completed, so the top's hand-off, the top's sign-off, flat timing, the clock report, the floorplan figures, the top's scan shift, the reset simulation, ``make ir-cells`` and the SRAM margins were not run on this RTL. Of ``make signoff``'s steps only the slice's sign-off and the slice's scan shift ran on a hand-off. The next ``make signoff`` must keep the top's ECO rounds from routing beside the slice's (runs/r31).

@@ -4,7 +4,11 @@ Oarlock-MRE is the downstream multicast replication and policing engine of a cab
 
 ![The routed engine: the four slices in the corners, the list banks in two columns in the centre, ingress and the group table to the north, egress to the south](runs/top_r29_handoff.png)
 
-**Release 1.0** is commit 8849d41. `make signoff` ran there from an empty build folder in one start (runs/r29), and every figure below comes from that run unless another run is named. Commit 962d265 changes the slice's RTL after it: a write-back clear of an age that falls on a reset edge is now dropped, since after a reset of a single edge it zeroed the age of an unrelated flow or subscriber. `make signoff` from an empty build folder at 962d265 (runs/r30) built the slice's hand-off and was stopped during the top's first routing ECO round, so the top of 962d265 has no hand-off and 962d265 is not signed off and is not a release. A separate `signoff run --record` on that slice hand-off said SIGNOFF PASS mre_slice (27 checks; setup +150.6 ps, hold +6.0 ps, drop 0.36%, 60.77 mW, 55.4%), and its figures are the slice's rows of `runs/signoff.csv`. The next complete `make signoff` must run with nothing beside its detailed routes (runs/r30 took 6 h before it was stopped). No ECO script or patch in the tree is left unused by the current layout: every ECO stage is part of `make signoff`.
+**Release 1.0** is commit 8849d41. `make signoff` ran there from an empty build folder in one start (runs/r29), and every figure below comes from that run unless another run is named. Commit 962d265 changes the slice's RTL after it: a write-back clear of an age that falls on a reset edge is now dropped, since after a reset of a single edge it zeroed the age of an unrelated flow or subscriber. That RTL is not yet signed off and is not a release. `make signoff` at 962d265 (runs/r30) built the slice's hand-off, and the kernel then killed the top's first routing ECO round for want of memory, beside the slice's second round. The next run at 3895d7e (runs/r31) repeated r30 step for step and was stopped before the same kill.
+
+Commit 0161a39 makes every detailed route book its memory and wait for room (`scripts/route_slot.sh`). It also takes the slice's first routing ECO round as the slice's hand-off, since `signoff run --record` on that round of r30 said SIGNOFF PASS mre_slice (27 checks; setup +150.8 ps, hold +5.3 ps, drop 0.36%, 60.77 mW, 55.4%), and those figures are the slice's rows of `runs/signoff.csv`. No complete `make signoff` has run at 0161a39 yet. We estimate that it takes 9 to 10 hours on the 15-core machine of runs/r31, on which every route took 1.8 to 2.1 times as long as in runs/r29, and about 5 hours on the machine of runs/r29.
+
+ECO stages that `make signoff` no longer builds stay in the tree. The slice's second routing ECO round (`make slice-eco-route2`) is release 1.0's slice hand-off and ran in `make signoff` at 8849d41 (runs/r29). The slice's third round (`make slice-eco-route3`) was the hand-off at 3d57e2f (runs/r20).
 
 ## Targets and results
 
@@ -33,6 +37,8 @@ Each open item stands in `signoff/pending` with its figure and cause.
 
 - `mre_top:ir` (`tool:` row). Sign-off draws each slice's whole power at one node of the top's grid and reads 3.65% VDD and 3.50% VSS there (runs/r29), against the top's 2.5%. `make ir-cells` stands in with sign-off's own voltage files: 0.96% VDD and 1.37% VSS on the top's own cells and memories against the top's 2.5%, and at most 0.86% on the top's cells within 10 um of a slice, 1.22% with the slice's own 0.36%, against the 3% of both levels. That figure leaves out the grid over a slice's interior, where the slice's current enters its supply pins, so chip integration must confirm the drop there (doc/integration.rst, Power).
 
+The RTL of 962d265 is not signed off, because no `make signoff` has yet completed on it (runs/r30, runs/r31). That is not a row of `signoff/pending`, which holds the misses of a completed run.
+
 Known weaknesses:
 
 - The top's registers are clocked over 85.2 ps at SS, most of it the free tree's own leaf skew (`make clock-report`, runs/r29).
@@ -40,6 +46,7 @@ Known weaknesses:
 - The top merges the slice's routing ECO rounds without being routed again against their abstract, which reaches 36 nm further west; `scripts/obstruction_clear.py` finds no wire of the top within 0.1 um of the added strip (runs/r24).
 - Every SRAM timing figure rests on typical-only memory views and is an estimate (doc/integration.rst, SRAM paths).
 - The scan shift and reset simulations use cell models without delay, and the reset simulation drives no traffic.
+- The slice's first routing ECO round stops twice on a pin without an access point (DRT-1231) and routes clean at its third attempt, and each lost attempt costs 45 to 60 minutes on the machine of runs/r31 (runs/r30, runs/r31). A probe just before the detailed route found an access point on every pin of the database, the two stopping pins included, so the stops cannot be foreseen from it.
 
 ## Build and test
 
