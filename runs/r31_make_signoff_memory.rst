@@ -57,7 +57,12 @@ After the stop, ``make handoff`` with the files of 0161a39 ran on this run's bui
     route_slot: 18 GB booked for process 28486 after waiting 0 s, beside 0 GB, of 44 GB
     route_slot: 34 GB booked for process 29240 after waiting 390 s, beside 0 GB, of 44 GB
 
-It got its booking when we ended the slice's attempt, so that the top's round could be tried on twelve threads within the time left. The slice's round with these inputs is known from runs/r30.
+It got its booking when we ended the slice's attempt, so that the top's round could be tried on twelve threads within the time left. The slice's round with these inputs is known from runs/r30. The top's detailed route ended its first iteration as on ten threads in r30, with 9,187 violations, after 43 min 41 s with a CI trial beside it (40 min 17 s in r30, beside the slice's second round), at 26.9 GB at most::
+
+    [INFO DRT-0199]   Number of violations = 9187.
+    [INFO DRT-0267] cpu time = 06:25:06, elapsed time = 00:43:41, memory = 23854.91 (MB), peak = 26871.58 (MB)
+
+Twelve threads therefore did not shorten that iteration. We stopped the trial in the route's second iteration, to land this record. A CI trial on a clean clone of ee378e3 with an empty HOME passed 11 of 11 beside it.
 
 Pins without access points
 --------------------------
