@@ -238,15 +238,29 @@ $(top_views)/mre_top.lef: $(top_views)/mre_top_slow.lib
 # HAND-OFF
 # GDS, abstract, Liberty by corner, netlist, parasitics and constraints of
 # each level's hand-off variant (SLICE_HANDOFF, TOP_HANDOFF). The slice's
-# ECO rounds run beside the top's layout, two jobs at a time, and every
-# flow run is serial in itself (-j1 in orfs), since the flow's do- targets
-# must run in the order given.
+# routing and ECO rounds run beside the top's layout, three jobs at a time,
+# and every flow run is serial in itself (-j1 in orfs), since the flow's
+# do- targets must run in the order given. HANDOFF_GOALS adds targets,
+# such as the slice's sign-off step of make signoff.
+#
+# The top is laid out against the views of the slice's clock tree stage
+# (HANDOFF_SLICE_STAGE), so that it need not wait for the slice's detailed
+# route. Its routing ECO rounds time and merge the routed slice. Against
+# the routed slice's views, the clock tree stage's views are 5 to 6 ps
+# later in insertion delay at SS and within 3 ps at FF, and its outputs
+# come 14 to 27 ps later, since their wires are estimated from placement
+# (runs/r32). Every slice input and output is registered, and the top's
+# setup slack on those paths is over 400 ps, so only hold out of the
+# slices moves, and the first routing ECO round mends it.
 handoff := $(BUILD)/handoff
-HANDOFF_JOBS ?= 2
+HANDOFF_JOBS ?= 3
+HANDOFF_SLICE_STAGE ?= 4_cts
+HANDOFF_GOALS ?=
 
 .PHONY: handoff
 handoff:
-	$(MAKE) -j$(HANDOFF_JOBS) SLICE_STAGE=6_final slice-views slice-final-views $(top_final)/6_final.gds $(top_view_files)
+	$(MAKE) -j$(HANDOFF_JOBS) SLICE_STAGE=$(HANDOFF_SLICE_STAGE) slice-views slice-final-views $(top_final)/6_final.gds \
+	  $(top_view_files) $(HANDOFF_GOALS)
 	rm -rf $(handoff)
 	mkdir -p $(handoff)/mre_slice $(handoff)/mre_top
 	cp $(slice_final)/6_final.gds $(slice_final)/6_final.v $(slice_final)/6_final.spef $(handoff)/mre_slice/
@@ -257,7 +271,16 @@ handoff:
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, then the sign-off command and
-# the project's own checks. This runs outside CI.
+# the project's own checks. This runs outside CI. The slice's sign-off
+# runs as soon as its hand-off is built, beside the top's ECO rounds, and
+# records its status as scripts/signoff.sh does for every step.
+signoff_steps := $(BUILD)/signoff_all
+
+.PHONY: slice-signoff-step
+slice-signoff-step: $(slice_final)/6_final.gds $(slice_final_view_files)
+	rm -rf $(BUILD)/signoff/mre_slice
+	bash scripts/step.sh $(signoff_steps) slice_signoff signoff run signoff/mre_slice.toml --out $(BUILD)/signoff/mre_slice
+
 .PHONY: signoff
 signoff:
 	SLICE_HANDOFF=$(SLICE_HANDOFF) TOP_HANDOFF=$(TOP_HANDOFF) bash scripts/signoff.sh

@@ -31,6 +31,12 @@ ECO_CLOCK_DELAY_BUFFER ?= BUFx4_ASAP7_75t_L
 ECO_HOLD_SCENES ?= fast typical slow
 ECO_SPLIT_PLACE ?= driver
 
+# A round's nets in flow/mre_LEVEL/VARIANT.nets lose their wires from the
+# first attempt on, as if an earlier attempt had stopped on their pins.
+# This serves a round whose stops on DRT-1231 are known from earlier runs
+# of the same inputs, since the router repeats them exactly at a fixed
+# thread count and each costs a whole detailed route.
+
 # level, flow variant, source database, sign-off configuration and its -D
 # options, scope, hold margin, clock nets to delay, threads, further
 # prerequisites, the flow's variables for the views that the level
@@ -43,6 +49,7 @@ $(1)_$(2) := $($(1)_work)/results/asap7/mre_$(1)/$(2)
 $(1)_$(2)_spef_dir := $(BUILD)/signoff/mre_$(1)_$(if $(filter eco_route,$(2)),eco,$(2))_spef/parasitics
 $(1)_$(2)_spefs := $$($(1)_$(2)_spef_dir)/SS.spef $$($(1)_$(2)_spef_dir)/FF.spef $$($(1)_$(2)_spef_dir)/TT.spef
 $(1)_$(2)_retry := $($(1)_work)/$(2)_retry.list
+$(1)_$(2)_listed := $(wildcard flow/mre_$(1)/$(2).nets)
 $(1)_$(2)_settings := ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SLEW_BUFFER=$(ECO_SLEW_BUFFER) ECO_HOLD_MARGIN=$(6) \
   ECO_SETUP_FLOOR=$(ECO_SETUP_FLOOR) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_ROUTE_HALO=$(ECO_ROUTE_HALO) \
   ECO_ROUTE_SCOPE=$(5) ECO_CLOCK_DELAY='$(7)' ECO_CLOCK_DELAY_BUFFER=$(ECO_CLOCK_DELAY_BUFFER) \
@@ -53,10 +60,11 @@ $$($(1)_$(2)_spefs) &: $(3)
 	signoff run $(4) --only parasitics --out $$(dir $$($(1)_$(2)_spef_dir))
 
 $($(1)_work)/stamps/$(2): FORCE
-	$$(call digest,cat flow/tcl/eco_route.tcl; echo $(3) $$($(1)_$(2)_settings) $(8) '$(10)')
+	$$(call digest,cat flow/tcl/eco_route.tcl $$($(1)_$(2)_listed); echo $(3) $$($(1)_$(2)_settings) $(8) '$(10)')
 
 $$($(1)_$(2))/6_final.gds: $(3) $$($(1)_$(2)_spefs) $($(1)_work)/stamps/$(2) $(9)
 	rm -rf $$($(1)_$(2)) $($(1)_work)/logs/asap7/mre_$(1)/$(2) $($(1)_work)/reports/asap7/mre_$(1)/$(2) $$($(1)_$(2)_retry)
+	$$(if $$($(1)_$(2)_listed),cp $$($(1)_$(2)_listed) $$($(1)_$(2)_retry))
 	+for attempt in $$$$(seq $(ECO_ATTEMPTS)); do \
 	  listed=$$$$(cat $$($(1)_$(2)_retry) 2>/dev/null | wc -l); \
 	  $(if $(filter slice,$(1)),nice -n 10) $$(call orfs,$(1)) FLOW_VARIANT=$(2) CORNERS='slow fast typical' \
@@ -75,6 +83,12 @@ $$($(1)_$(2))/6_final.odb: $$($(1)_$(2))/6_final.gds
 $(1)-$(subst _,-,$(2)): $$($(1)_$(2))/6_final.gds
 endef
 
+# The slice's first round stopped on DRT-1231 at the SI pins of two scan
+# flops, on nets _0418_ and then _0440_, in runs/r30 and again in
+# runs/r31, and routed clean at its third attempt with both listed
+# (runs/r30). Both nets are listed from the start
+# (flow/mre_slice/eco_route.nets), since each stop cost about an hour.
+#
 # The slice's ECO starts from its threshold-swap ECO. Routing only the
 # changed nets and their neighbours stopped with DRT-1231 on older nets
 # (runs/r10), and routing every net from a new global route moved the clock
@@ -163,7 +177,12 @@ TOP_ECO_PORT_SKEW ?= 40
 # The top's rounds route alone, after the slice's last round, so they take
 # twelve threads where the base route takes ten.
 top_eco_route_cores := 12
-$(eval $(call eco_route,top,eco_route,$(top_eco_grid)/6_final.odb,signoff/mre_top.toml -D top_variant=eco_grid -D slice_stage=eco -D slice_variant=eco,changed,$(TOP_ECO_HOLD_MARGIN),$(TOP_ECO_CLOCK_DELAY),$(top_eco_route_cores),$(slice_eco_view_files) $(top_eco_grid)/6_final.gds,SLICE_VIEWS=$(slice_eco_views) SLICE_GDS=$(slice_eco)/6_final.gds,,,$(TOP_ECO_PORT_SKEW)))
+# A top round whose source already meets sign-off's limits, with 2 ps to
+# spare, writes it unchanged and routes nothing: port registers within 5%
+# of the period (55.5 ps) of the mean and register clock slew at TT within
+# ASAP7's 60 ps.
+top_eco_met := ECO_SKIP_MET=1 ECO_MET_GUARD=2 ECO_MET_CLOCK_SLEW=60 ECO_MET_PORT_SKEW=55.5
+$(eval $(call eco_route,top,eco_route,$(top_eco_grid)/6_final.odb,signoff/mre_top.toml -D top_variant=eco_grid -D slice_stage=eco -D slice_variant=eco,changed,$(TOP_ECO_HOLD_MARGIN),$(TOP_ECO_CLOCK_DELAY),$(top_eco_route_cores),$(slice_eco_view_files) $(top_eco_grid)/6_final.gds,SLICE_VIEWS=$(slice_eco_views) SLICE_GDS=$(slice_eco)/6_final.gds $(top_eco_met),,,$(TOP_ECO_PORT_SKEW)))
 
 # SECOND ROUNDS
 # The first rounds judged the nets that they routed again by placement
@@ -226,7 +245,7 @@ top-integrate: $(top_integrated)/6_final.gds
 
 # The top's second round starts from that, timed with the same slice, and
 # integrates the slice's hand-off.
-$(eval $(call eco_route,top,eco_route2,$(top_integrated)/6_final.odb,signoff/mre_top.toml -D top_variant=final -D slice_stage=eco_route -D slice_variant=eco_route,changed,$(TOP_ECO_HOLD_MARGIN),,$(top_eco_route_cores),$(addprefix $(slice_work)/views/eco_route/,$(slice_view_names)) $(top_integrated)/6_final.gds,SLICE_VIEWS=$(slice_work)/views/eco_route SLICE_GDS=$(slice_eco_route)/6_final.gds,,,$(TOP_ECO_PORT_SKEW)))
+$(eval $(call eco_route,top,eco_route2,$(top_integrated)/6_final.odb,signoff/mre_top.toml -D top_variant=final -D slice_stage=eco_route -D slice_variant=eco_route,changed,$(TOP_ECO_HOLD_MARGIN),,$(top_eco_route_cores),$(addprefix $(slice_work)/views/eco_route/,$(slice_view_names)) $(top_integrated)/6_final.gds,SLICE_VIEWS=$(slice_work)/views/eco_route SLICE_GDS=$(slice_eco_route)/6_final.gds $(top_eco_met),,,$(TOP_ECO_PORT_SKEW)))
 $(eval $(call top_integrate,final2,eco_route2,eco_route2))
 
 # The same top with the slice's third round, which met hold (runs/r18),

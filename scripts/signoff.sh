@@ -8,32 +8,26 @@ rm -rf "$out"
 mkdir -p "$out/status"
 
 step() {
-  local name=$1
-  shift
-  local start=$SECONDS
-  "$@" >"$out/$name.log" 2>&1
-  echo "$? $((SECONDS - start))" >"$out/status/$name"
+  bash scripts/step.sh "$out" "$@"
 }
 
 # The hand-off variants come from make (SLICE_HANDOFF, TOP_HANDOFF).
 slice_final=build/flow_slice/results/asap7/mre_slice/${SLICE_HANDOFF:?}/6_final
 top_final=build/flow_top/results/asap7/mre_top/${TOP_HANDOFF:?}/6_final
 
-# LAYOUT
-# Both levels to GDS with their ECOs, and the hand-off views.
-step layout make handoff
-
-# SIGN-OFF
-# Each level's last ECO, the slice first: the top's check of levels reads
-# the slice's run from build/signoff. The simulations need neither run and
-# go beside them; the measurements read the top's run. The command refuses
-# a folder that holds files it did not write, such as a stopped run's, so
-# its folders are emptied first.
+# LAYOUT AND SLICE SIGN-OFF
+# Both levels to GDS with their ECOs, and the hand-off views. The slice's
+# sign-off runs within it, once the slice's hand-off is built, and the
+# top's check of levels later reads that run from build/signoff. The
+# command refuses a folder that holds files it did not write, such as a
+# stopped run's, so its folders are emptied first.
 rm -rf build/signoff/mre_slice build/signoff/mre_top
-{
-  step slice_signoff signoff run signoff/mre_slice.toml --out build/signoff/mre_slice
-  step top_signoff signoff run signoff/mre_top.toml --out build/signoff/mre_top
-} &
+step layout make handoff HANDOFF_GOALS=slice-signoff-step
+
+# TOP SIGN-OFF
+# The simulations need no sign-off run and go beside it; the measurements
+# read the top's run.
+step top_signoff signoff run signoff/mre_top.toml --out build/signoff/mre_top &
 signoff_runs=$!
 
 # OWN CHECKS
@@ -52,6 +46,11 @@ steps=(layout slice_signoff top_signoff macros scan_shift_slice scan_shift_top r
 passed=0
 failed=0
 for name in "${steps[@]}"; do
+  if [ ! -f "$out/status/$name" ]; then
+    echo "FAIL  $name, which did not run"
+    failed=$((failed + 1))
+    continue
+  fi
   read -r status seconds <"$out/status/$name"
   if [ "$status" -eq 0 ]; then
     echo "PASS  $name ($seconds s)"
@@ -62,7 +61,7 @@ for name in "${steps[@]}"; do
     failed=$((failed + 1))
   fi
 done
-grep -h "^SIGNOFF" "$out/slice_signoff.log" "$out/top_signoff.log"
+grep -h "^SIGNOFF" "$out/slice_signoff.log" "$out/top_signoff.log" 2>/dev/null
 
 echo "signoff: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -22,6 +22,11 @@ if {[string index $source 0] >= 4} {
 if {$source eq "6_final"} {
   read_spef $::env(RESULTS_DIR)/6_final.spef
 } else {
+  # Clock wires are estimated on M5, as the clock stage does, which keeps
+  # an unrouted slice's insertion delay within 6 ps of the routed one's.
+  # With the platform's clock RC the clock tree stage's view came 18 ps
+  # later at SS (runs/r32).
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
 set_clock_latency -source 0 [all_clocks]

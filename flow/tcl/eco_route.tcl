@@ -131,7 +131,90 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
+# Port registers of clk, as sign-off's port skew check counts them
+proc port_registers {} {
+  set pins [concat \
+    [get_fanout -from [get_ports {desc_valid desc_data* enq*_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}] \
+      -endpoints_only -flat -trace_arcs all] \
+    [get_fanin -to [get_ports {desc_ready* enq*_valid enq*_data* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}] \
+      -startpoints_only -flat -trace_arcs all]]
+  set registers [dict create]
+  foreach pin $pins {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell ne ""} {
+      dict set registers [get_full_name $cell] 1
+    }
+  }
+  return $registers
+}
+
 report_eco before
+
+# MET ROUND
+# With ECO_SKIP_MET, a round whose source already meets sign-off's limits
+# in sign-off's own extraction writes it out unchanged, since a detailed
+# route of the top takes about as long as its first route. The limits are
+# setup at SS, hold at every corner in both modes, register clock slew at
+# TT, port registers within ECO_MET_PORT_SKEW ps of the mean at every
+# corner, and no slew or capacitance miss, each with ECO_MET_GUARD ps to
+# spare.
+if {[env_var_equals ECO_SKIP_MET 1]} {
+  set guard $::env(ECO_MET_GUARD)
+  set misses {}
+  foreach {mode value} {func 0 shift 1} {
+    set_case_analysis $value [get_ports scan_en]
+    set checks {fast min typical min slow min}
+    if {$mode eq "func"} {
+      lappend checks slow max
+    }
+    foreach {corner min_max} $checks {
+      set slack [slack_ps $corner $min_max]
+      if {$slack < $guard} {
+        lappend misses [format "%s %s %s %.1f ps" $mode $corner [dict get {min hold max setup} $min_max] $slack]
+      }
+    }
+    unset_case_analysis [get_ports scan_en]
+  }
+  foreach net [clock_nets] {
+    set slew [register_clock_slew $net typical]
+    if {$slew > $::env(ECO_MET_CLOCK_SLEW) - $guard} {
+      lappend misses [format "clock slew %.1f ps on %s" $slew [$net getName]]
+    }
+  }
+  # Neither the cells' Liberty nor the constraints set a fanout limit, and
+  # OpenSTA's fanout count stopped the tool on the top's database.
+  foreach {kind count} [list slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]] {
+    if {$count > 0} {
+      lappend misses "$count $kind misses"
+    }
+  }
+  set registers [port_registers]
+  lassign [::clock_arrival::measure clk] name latencies means
+  set checked 0
+  dict for {pin corners} $latencies {
+    if {![dict exists $registers [get_full_name [get_cells -of_objects $pin]]]} {
+      continue
+    }
+    incr checked
+    dict for {corner time} $corners {
+      set skew [expr {1e12 * abs($time - [dict get $means $corner])}]
+      if {$skew > $::env(ECO_MET_PORT_SKEW) - $guard} {
+        lappend misses [format "port skew %.1f ps at %s (%s)" $skew [get_full_name $pin] $corner]
+      }
+    }
+  }
+  if {$checked == 0} {
+    utl::error FLW 927 "No register on clk's port paths has a clk latency"
+  }
+  if {[llength $misses] == 0} {
+    puts "eco_route: sign-off's limits met with $guard ps to spare, so the database is written unchanged"
+    orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    file copy -force [file rootname $::env(ECO_SOURCE)].sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+    file copy -force [file rootname $::env(ECO_SOURCE)].sdc $::env(RESULTS_DIR)/6_final.sdc
+    exit
+  }
+  puts "eco_route: [llength $misses] misses of sign-off's limits, the first: [lrange $misses 0 4]"
+}
 
 # INCREMENTAL ROUTING
 remove_fillers
@@ -337,21 +420,6 @@ foreach name $::env(ECO_CLOCK_DELAY) {
 # chains begin and end at port registers. The new nets are timed without
 # wires until they are routed, since estimating one net on a database
 # with SPEF stopped the tool.
-proc port_registers {} {
-  set pins [concat \
-    [get_fanout -from [get_ports {desc_valid desc_data* enq*_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}] \
-      -endpoints_only -flat -trace_arcs all] \
-    [get_fanin -to [get_ports {desc_ready* enq*_valid enq*_data* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}] \
-      -startpoints_only -flat -trace_arcs all]]
-  set registers [dict create]
-  foreach pin $pins {
-    set cell [get_cells -quiet -of_objects $pin]
-    if {$cell ne ""} {
-      dict set registers [get_full_name $cell] 1
-    }
-  }
-  return $registers
-}
 
 if {[env_var_exists_and_non_empty ECO_PORT_SKEW]} {
   set registers [port_registers]
@@ -685,18 +753,21 @@ foreach inst $near {
 }
 puts "eco_route: $rerouted nets to route again, and $neighbours nets of nearby cells"
 
-# Nets at whose pins an earlier attempt stopped
+# Nets at whose pins an earlier attempt stopped, or that the round lists
+# from the start. A listed net that the design no longer has is reported
+# and passed over, since the list then belongs to other inputs.
 if {[file exists $::env(ECO_RETRY_LIST)]} {
   set stream [open $::env(ECO_RETRY_LIST)]
   foreach name [split [string trim [read $stream]] \n] {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
-      utl::error FLW 920 "Net $name of $::env(ECO_RETRY_LIST) is not in the design"
+      utl::warn FLW 920 "Net $name of $::env(ECO_RETRY_LIST) is not in the design"
+      continue
     }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    puts "eco_route: $name routed again after an earlier attempt"
+    puts "eco_route: $name routed again, as listed"
   }
   close $stream
 }
