@@ -248,10 +248,10 @@ $(top_views)/mre_top.lef: $(top_views)/mre_top_slow.lib
 # route. Its routing ECO rounds time and merge the routed slice. Against
 # the routed slice's views, the clock tree stage's views are 5 to 6 ps
 # later in insertion delay at SS and within 3 ps at FF, and its outputs
-# come 14 to 27 ps later, since their wires are estimated from placement
-# (runs/r32). Every slice input and output is registered, and the top's
-# setup slack on those paths is over 400 ps, so only hold out of the
-# slices moves, and the first routing ECO round mends it.
+# come a median 27 ps later at SS and 14 ps at FF, since their wires are
+# estimated from placement (runs/r32). Every slice input and output is registered, and the top's
+# setup slack at SS on those paths was over 350 ps in runs/r31, so only
+# hold out of the slices moves, and the first routing ECO round mends it.
 handoff := $(BUILD)/handoff
 HANDOFF_JOBS ?= 3
 HANDOFF_SLICE_STAGE ?= 4_cts
