@@ -3,7 +3,7 @@ Oarlock-MRE integration notes
 
 The engine is ``mre_top``, a die of 257.616 x 342.63 um (88,267 um2, runs/r23) that holds four hardened policing slices (``mre_slice``, 83.808 x 166.32 um each, runs/r22) and ten memories of its own. The chip places eight engines, one per downstream port group, which take 706,136 um2 before any channel between them.
 
-This note describes release 1.0, commit 8849d41, and its figures are those of ``make signoff`` from an empty build folder at that commit (runs/r29) unless another run is named. Commit 962d265 changes the slice's age rings after it (a clear that falls on a reset edge is dropped). That RTL has a signed-off slice hand-off but no top hand-off yet (runs/r30, runs/r31), so the views and figures below are release 1.0's. The slice says SIGNOFF PASS. The top passes every check of sign-off but the static drop at the node where sign-off draws each slice's power, which stays open as a ``tool:`` row of ``signoff/pending`` (see Static drop below), so the top says SIGNOFF OPEN and the engine is not signed off.
+This note describes release 1.0, commit 8849d41, and its figures are those of ``make signoff`` from an empty build folder at that commit (runs/r29) unless another run is named. Commit 962d265 changes the slice's age rings after it (a clear that falls on a reset edge is dropped). That RTL has a signed-off slice hand-off but no top hand-off yet (runs/r30 to r32), so the views and figures below are release 1.0's. The slice says SIGNOFF PASS. The top passes every check of sign-off but the static drop at the node where sign-off draws each slice's power, which stays open as a ``tool:`` row of ``signoff/pending`` (see Static drop below), so the top says SIGNOFF OPEN and the engine is not signed off.
 
 Outline and pins
 ----------------
@@ -63,7 +63,7 @@ Clocks, resets and scan
 Hand-off views
 --------------
 
-``make handoff`` builds both levels to GDS with their ECO rounds and copies each level's hand-off into ``build/handoff/mre_slice`` and ``build/handoff/mre_top``. The hand-offs are the flow variants named by ``SLICE_HANDOFF`` and ``TOP_HANDOFF`` (``final3``, the top's second round with the slice's hand-off merged in). Release 1.0's slice hand-off is ``eco_route2``, the slice's second routing ECO round, as built in runs/r29, whose record lists every file with its size. From commit 0161a39 on, ``SLICE_HANDOFF`` names the first round (``eco_route``).
+``make handoff`` builds both levels to GDS with their ECO rounds and copies each level's hand-off into ``build/handoff/mre_slice`` and ``build/handoff/mre_top``. The hand-offs are the flow variants named by ``SLICE_HANDOFF`` and ``TOP_HANDOFF`` (``final3``, the top's second round with the slice's hand-off merged in). Release 1.0's slice hand-off is ``eco_route2``, the slice's second routing ECO round, as built in runs/r29, whose record lists every file with its size. From commit 0161a39 on, ``SLICE_HANDOFF`` names the first round (``eco_route``). From commit 864c766 on, the top is placed, clocked and routed against the views of the slice's clock tree stage (``HANDOFF_SLICE_STAGE``, ``4_cts``), whose clock wires are estimated on M5, and its routing ECO rounds, its hand-off views and its sign-off time the slice's hand-off.
 
 ==========================  ================================================================
 file                        content
