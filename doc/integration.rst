@@ -3,7 +3,7 @@ Oarlock-MRE integration notes
 
 The engine is ``mre_top``, a die of 257.616 x 342.63 um (88,267 um2, runs/r23) that holds four hardened policing slices (``mre_slice``, 83.808 x 166.32 um each, runs/r22) and ten memories of its own. The chip places eight engines, one per downstream port group, which take 706,136 um2 before any channel between them.
 
-This note describes release 1.0, commit 8849d41, and its figures are those of ``make signoff`` from an empty build folder at that commit (runs/r29) unless another run is named. Commit 962d265 changes the slice's age rings after it (a clear that falls on a reset edge is dropped). That RTL has a signed-off slice hand-off but no top hand-off yet (runs/r30 to r32), so the views and figures below are release 1.0's. The slice says SIGNOFF PASS. The top passes every check of sign-off but the static drop at the node where sign-off draws each slice's power, which stays open as a ``tool:`` row of ``signoff/pending`` (see Static drop below), so the top says SIGNOFF OPEN and the engine is not signed off.
+This note describes release 1.0, commit 8849d41, and its figures are those of ``make signoff`` from an empty build folder at that commit (runs/r29) unless another run is named. Commit 962d265 changes the slice's age rings after it (a clear that falls on a reset edge is dropped). Its slice hand-off signs off, and its top hand-off misses setup by 14.6 ps on the port paths from ``enq3_ready`` (runs/r33), so the views and figures below are release 1.0's. The slice says SIGNOFF PASS. The top passes every check of sign-off but the static drop at the node where sign-off draws each slice's power, which stays open as a ``tool:`` row of ``signoff/pending`` (see Static drop below), so the top says SIGNOFF OPEN and the engine is not signed off.
 
 Outline and pins
 ----------------

@@ -28,7 +28,8 @@ corner_spef() {
 # The sources are those of scripts/flat_timing.sh, except that an estimate
 # comes from each level's clock tree database (4_cts unless CLOCK_STAGE
 # names a later one). The top alone is timed against the slice's views of
-# the same stage, or those in CLOCK_SLICE_VIEWS. Views from a slice
+# the same stage, or of the slice's hand-off variant for the final
+# databases, or those in CLOCK_SLICE_VIEWS. Views from a slice
 # without its tree put the whole register load on the clock pin (3.2 pF
 # at 3_place), which leaves the top's arrivals there meaningless.
 declare -A netlist spef_slow spef_fast ready
@@ -41,7 +42,7 @@ case $source in
       spef_slow[$level]=$(corner_spef "$out/parasitics" SS WC)
       spef_fast[$level]=$(corner_spef "$out/parasitics" FF BC)
     done
-    view_stage=6_final
+    view_stage=${FINAL_SLICE_VARIANT:?}
     ;;
   final)
     declare -A variant=([top]=${FINAL_TOP_VARIANT:?} [slice]=${FINAL_SLICE_VARIANT:?})
@@ -51,7 +52,7 @@ case $source in
       spef_slow[$level]=$results/6_final.spef
       spef_fast[$level]=$results/6_final.spef
     done
-    view_stage=6_final
+    view_stage=${variant[slice]}
     ;;
   estimate)
     stage=${CLOCK_STAGE:-4_cts}

@@ -4,9 +4,9 @@ Oarlock-MRE is the downstream multicast replication and policing engine of a cab
 
 ![The routed engine: the four slices in the corners, the list banks in two columns in the centre, ingress and the group table to the north, egress to the south](runs/top_r29_handoff.png)
 
-**Release 1.0** is commit 8849d41. `make signoff` ran there from an empty build folder in one start (runs/r29), and every figure below comes from that run unless another run is named. Commit 962d265 changes the slice's RTL after it: a write-back clear of an age that falls on a reset edge is now dropped, since after a reset of a single edge it zeroed the age of an unrelated flow or subscriber. That RTL is not yet signed off and is not a release. Three runs of `make signoff` on it gave no verdict. The kernel killed the top's first routing ECO round of runs/r30 for want of memory, beside the slice's second round, runs/r31 was stopped before the same kill, and a restart of the machine stopped runs/r32 in the same round.
+**Release 1.0** is commit 8849d41. `make signoff` ran there from an empty build folder in one start (runs/r29), and every figure below comes from that run unless another run is named. Commit 962d265 changes the slice's RTL after it: a write-back clear of an age that falls on a reset edge is now dropped, since after a reset of a single edge it zeroed the age of an unrelated flow or subscriber. That RTL is not yet signed off and is not a release. The kernel killed the top's first routing ECO round of runs/r30 for want of memory, runs/r31 was stopped before the same kill, and a restart of the machine stopped runs/r32 in the same round. `make signoff` at e5b380a then ran from an empty build folder in one start (runs/r33, 5 h 17 min). The slice says SIGNOFF PASS, and the top says SIGNOFF FAIL, because setup misses by 14.6 ps at SS on eight paths from `enq3_ready` into the enqueue word of port 3.
 
-Commit 0161a39 makes every detailed route book its memory and wait for room (`scripts/route_slot.sh`). It also takes the slice's first routing ECO round as the slice's hand-off, since `signoff run --record` on that round of r30 said SIGNOFF PASS mre_slice (27 checks; setup +150.8 ps, hold +5.3 ps, drop 0.36%, 60.77 mW, 55.4%), and those figures are the slice's rows of `runs/signoff.csv`. Commit 864c766 lays the top out against the views of the slice's clock tree stage, signs off the slice beside the top's ECO rounds, skips a top round whose input already meets sign-off's limits, and lists the slice's two DRT-1231 nets from the first attempt (runs/r32). No complete `make signoff` has run at either commit yet. From the stage times of runs/r32 it takes about 6 h 50 min on the 15-core machine of runs/r31 and r32 if the top's second round need not route, and about 8 h 40 min if it must. Every route of runs/r31 took 1.8 to 2.1 times as long as in runs/r29, on another machine.
+Commit 0161a39 makes every detailed route book its memory and wait for room (`scripts/route_slot.sh`). It also takes the slice's first routing ECO round as the slice's hand-off, since `signoff run --record` on that round of r30 said SIGNOFF PASS mre_slice (27 checks; setup +150.8 ps, hold +5.3 ps, drop 0.36%, 60.77 mW, 55.4%), and those figures are the slice's rows of `runs/signoff.csv`. Commit 864c766 lays the top out against the views of the slice's clock tree stage, signs off the slice beside the top's ECO rounds, skips a top round whose input already meets sign-off's limits, and lists the slice's two DRT-1231 nets from the first attempt (runs/r32). Every route of runs/r33 took about two thirds of its time in runs/r31 and r32, on other machines with the same core count.
 
 ECO stages that `make signoff` no longer builds stay in the tree. The slice's second routing ECO round (`make slice-eco-route2`) is release 1.0's slice hand-off and ran in `make signoff` at 8849d41 (runs/r29). The slice's third round (`make slice-eco-route3`) was the hand-off at 3d57e2f (runs/r20).
 
@@ -37,7 +37,7 @@ Each open item stands in `signoff/pending` with its figure and cause.
 
 - `mre_top:ir` (`tool:` row). Sign-off draws each slice's whole power at one node of the top's grid and reads 3.65% VDD and 3.50% VSS there (runs/r29), against the top's 2.5%. `make ir-cells` stands in with sign-off's own voltage files: 0.96% VDD and 1.37% VSS on the top's own cells and memories against the top's 2.5%, and at most 0.86% on the top's cells within 10 um of a slice, 1.22% with the slice's own 0.36%, against the 3% of both levels. That figure leaves out the grid over a slice's interior, where the slice's current enters its supply pins, so chip integration must confirm the drop there (doc/integration.rst, Power).
 
-The RTL of 962d265 is not signed off, because no `make signoff` has yet completed on it (runs/r30 to r32). That is not a row of `signoff/pending`, which holds the misses of a completed run.
+- `mre_top:slack`, `mre_top:record` and `flat_timing`, at the RTL of 962d265 (runs/r33). Setup misses by 14.6 ps at SS from `enq3_ready` to `u_egress3/out_word[13]` (8 endpoints, TNS -57.6 ps). Six hold buffers on the stem of `enq3_ready` serve the hold paths into `u_egress3/ready_seen` and `enq_valid` and also delay the setup paths into the enqueue word, whose registers the first routing ECO round moved to an advance leaf. No step of the top's rounds repairs setup. The fix is a setup step in those rounds that moves such buffers onto the branches that need them, and it has not been made. Release 1.0 has none of these misses.
 
 Known weaknesses:
 
@@ -46,7 +46,7 @@ Known weaknesses:
 - The top merges the slice's routing ECO rounds without being routed again against their abstract, which reaches 36 nm further west; `scripts/obstruction_clear.py` finds no wire of the top within 0.1 um of the added strip (runs/r24).
 - Every SRAM timing figure rests on typical-only memory views and is an estimate (doc/integration.rst, SRAM paths).
 - The scan shift and reset simulations use cell models without delay, and the reset simulation drives no traffic.
-- The slice's first routing ECO round stopped on a pin without an access point (DRT-1231) of nets `_0418_` and `_0440_` in runs/r30 and r31, and each lost attempt cost 45 to 60 minutes. The round now routes both nets again from its first attempt (`flow/mre_slice/eco_route.nets`), and in runs/r32 it routed clean at once. A probe just before the detailed route found an access point on every pin, the two stopping pins included, so a changed netlist can stop the router on other pins that nothing foresees, and the round then loses an attempt.
+- The slice's first routing ECO round stopped on a pin without an access point (DRT-1231) of nets `_0418_` and `_0440_` in runs/r30 and r31, and each lost attempt cost 45 to 60 minutes. The round now routes both nets again from its first attempt (`flow/mre_slice/eco_route.nets`), and in runs/r32 it routed clean at once. A probe just before the detailed route found an access point on every pin, the two stopping pins included, so a changed netlist can stop the router on other pins that nothing foresees, and the round then loses an attempt. The top's first round lost one in runs/r33, on `u_egress1/_0475_` (42 min).
 
 ## Build and test
 
