@@ -182,6 +182,10 @@ top_eco_route_cores := 12
 # of the period (55.5 ps) of the mean and register clock slew at TT within
 # ASAP7's 60 ps.
 top_eco_met := ECO_SKIP_MET=1 ECO_MET_GUARD=2 ECO_MET_CLOCK_SLEW=60 ECO_MET_PORT_SKEW=55.5
+# The top's first round stopped on DRT-1231 at the SI pin of
+# u_egress1/g_entry[9].stored[35], on net u_egress1/_0475_, in runs/r33,
+# and routed clean at its second attempt with the net listed: the net is
+# listed from the start (flow/mre_top/eco_route.nets).
 $(eval $(call eco_route,top,eco_route,$(top_eco_grid)/6_final.odb,signoff/mre_top.toml -D top_variant=eco_grid -D slice_stage=eco -D slice_variant=eco,changed,$(TOP_ECO_HOLD_MARGIN),$(TOP_ECO_CLOCK_DELAY),$(top_eco_route_cores),$(slice_eco_view_files) $(top_eco_grid)/6_final.gds,SLICE_VIEWS=$(slice_eco_views) SLICE_GDS=$(slice_eco)/6_final.gds $(top_eco_met),,,$(TOP_ECO_PORT_SKEW)))
 
 # SECOND ROUNDS

@@ -639,6 +639,81 @@ foreach net $slow_nets {
 }
 puts "eco_route: [llength $slow_nets] nets buffered at their drivers after repair_design"
 
+# SETUP
+# A hold buffer on the data path of an endpoint that misses the setup floor
+# at SS, in the functional mode, is taken out, and its loads join its input
+# net. The hold repair below then buffers again only the loads that still
+# miss hold, and only as far as the setup floor allows, so that hold delay
+# on a shared stem moves onto the branches that need it. In runs/r33 the
+# base flow's hold buffers on the stem of enq3_ready (six in a row, about
+# 150 ps at SS) served hold into u_egress3's ready and valid registers and
+# delayed the paths into its enqueue word, whose registers the port skew
+# step had moved onto an advance buffer: sign-off read setup -14.6 ps.
+# Hold buffers are the flow's (holdN) and the rounds' (hold_buffer_N);
+# other buffers stay.
+proc remove_buffer {inst} {
+  set block [ord::get_db_block]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  if {$input eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]] > 0} {
+    return 0
+  }
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend loads $iterm
+    }
+  }
+  [$inst findITerm A] disconnect
+  [$inst findITerm Y] disconnect
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  return 1
+}
+
+set removed 0
+set setup_endpoints 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set_case_analysis 0 [get_ports scan_en]
+  set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $::env(ECO_SETUP_FLOOR)]
+  set buffers [dict create]
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq "" || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set name [get_full_name $cell]
+      if {[get_property $cell ref_name] eq $::env(HOLD_BUF_CELL)
+          && [regexp {(^|/)hold[0-9]+$|hold_buffer_[0-9]+$} $name]} {
+        dict set buffers $name [sta::sta_to_db_inst $cell]
+      }
+    }
+  }
+  unset_case_analysis [get_ports scan_en]
+  if {$pass == 1} {
+    set setup_endpoints [llength $paths]
+  }
+  set count 0
+  dict for {name inst} $buffers {
+    incr count [remove_buffer $inst]
+  }
+  puts "eco_route: setup pass $pass, [llength $paths] endpoints under $::env(ECO_SETUP_FLOOR) ps at SS, $count hold buffers on their paths taken out"
+  incr removed $count
+  if {$count == 0} {
+    break
+  }
+}
+if {$removed > 0} {
+  report_eco "setup"
+}
+
 # HOLD
 # The hold buffers stay clear of the setup floor. Threshold swaps are left
 # out, because the resizer's swap stops in the global router's callback on
