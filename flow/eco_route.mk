@@ -15,6 +15,13 @@ ECO_SLEW_MARGIN ?= 10
 ECO_SLEW_BUFFER ?= BUFx4_ASAP7_75t_L
 ECO_HOLD_MARGIN ?= 6
 ECO_SETUP_FLOOR ?= 5
+# The top's rounds hold setup at 20 ps at SS, where they take out hold
+# buffers and where their hold repair stops: release 1.0 had +16.5 ps of
+# setup (runs/r29), sign-off read 2.4 ps less than the second round's own
+# timing in runs/r33, and the first round times its new clock nets without
+# wires. Probed on r33's second round before routing, the setup step then
+# left +32.4 ps at SS and the hold repair +8.0 ps at FF.
+TOP_ECO_SETUP_FLOOR ?= 20
 # The branch balance's margin is tight because the port budgets count from
 # the mean of all registers: on r26's grid ECO a margin of 20 ps left 38
 # port registers over 40 ps late, and advancing them cost 33 ps of setup on
@@ -51,7 +58,7 @@ $(1)_$(2)_spefs := $$($(1)_$(2)_spef_dir)/SS.spef $$($(1)_$(2)_spef_dir)/FF.spef
 $(1)_$(2)_retry := $($(1)_work)/$(2)_retry.list
 $(1)_$(2)_listed := $(wildcard flow/mre_$(1)/$(2).nets)
 $(1)_$(2)_settings := ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SLEW_BUFFER=$(ECO_SLEW_BUFFER) ECO_HOLD_MARGIN=$(6) \
-  ECO_SETUP_FLOOR=$(ECO_SETUP_FLOOR) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_ROUTE_HALO=$(ECO_ROUTE_HALO) \
+  ECO_SETUP_FLOOR=$(if $(filter top,$(1)),$(TOP_ECO_SETUP_FLOOR),$(ECO_SETUP_FLOOR)) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_ROUTE_HALO=$(ECO_ROUTE_HALO) \
   ECO_ROUTE_SCOPE=$(5) ECO_CLOCK_DELAY='$(7)' ECO_CLOCK_DELAY_BUFFER=$(ECO_CLOCK_DELAY_BUFFER) \
   ECO_HOLD_SCENES='$(or $(11),$(ECO_HOLD_SCENES))' ECO_SPLIT_PLACE=$(or $(12),$(ECO_SPLIT_PLACE)) \
   ECO_PORT_SKEW='$(13)' ECO_BRANCH_MARGIN=$(ECO_BRANCH_MARGIN) ECO_NAME_PREFIX=$(if $(filter eco_route,$(2)),,$(2)_)

@@ -157,7 +157,8 @@ report_eco before
 # setup at SS, hold at every corner in both modes, register clock slew at
 # TT, port registers within ECO_MET_PORT_SKEW ps of the mean at every
 # corner, and no slew or capacitance miss, each with ECO_MET_GUARD ps to
-# spare.
+# spare; setup must also reach the round's setup floor (ECO_SETUP_FLOOR),
+# under which the round's setup step would act.
 if {[env_var_equals ECO_SKIP_MET 1]} {
   set guard $::env(ECO_MET_GUARD)
   set misses {}
@@ -169,7 +170,7 @@ if {[env_var_equals ECO_SKIP_MET 1]} {
     }
     foreach {corner min_max} $checks {
       set slack [slack_ps $corner $min_max]
-      if {$slack < $guard} {
+      if {$slack < ($min_max eq "max" ? max($guard, $::env(ECO_SETUP_FLOOR)) : $guard)} {
         lappend misses [format "%s %s %s %.1f ps" $mode $corner [dict get {min hold max setup} $min_max] $slack]
       }
     }
