@@ -3,7 +3,7 @@ Oarlock-MRE design review
 
 The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding is a case that fails, worked step by step. The table keeps the finding, its severity, the fix that the plan now carries, and the testbench run or flow run that covers it. A second reading of the plan against the requirements found cases S1 to S5, which were folded into the specification before the RTL was written.
 
-Runs named ``test=...`` are runs of the top-level testbench, listed in ``designs/mre_top.json``. Sign-off's function checks ran every one of them on the RTL and on the netlists of both levels in ``make signoff`` from an empty build folder at commit 8849d41, release 1.0 (``runs/r29``), and they all passed there. Flow runs are recorded in ``runs/``, and the last column gives that run's figure beside the runs that decided the fix.
+Runs named ``test=...`` are runs of the top-level testbench, listed in ``designs/mre_top.json``. Sign-off's function checks ran every one of them on the RTL and on the netlists of both levels in ``make signoff`` from an empty build folder at commit 70afc02 (``runs/r34``), and again when that run's sign-off was repeated at 78ba917, release 1.0.1, and they all passed there. Flow runs are recorded in ``runs/``, and the last column gives that run's figure beside the runs that decided the fix.
 
 .. list-table::
    :header-rows: 1
@@ -53,27 +53,27 @@ Runs named ``test=...`` are runs of the top-level testbench, listed in ``designs
      - An egress credit loop needed about 1.51 ns against 1.03 ns.
      - serious
      - Shaping moved to the walker; the grant uses the previous cycle's credits and active bits, so the compare tree is outside the credit loop.
-     - top placement at SS (``runs/r03``) and global route after the clock tree (``runs/r05``); in ``runs/r29``, sign-off's setup check of the routed top passes at every corner, +16.5 ps at SS
+     - top placement at SS (``runs/r03``) and global route after the clock tree (``runs/r05``); in ``runs/r34``, sign-off's setup check of the routed top passes at every corner, +32.7 ps at SS
    * - R9
      - Three carry chains in series in the update stage needed about 1.40 ns.
      - serious
      - Parallel carry-save forms of X+F, X+F-B and X+F-L with B-L prepared a stage earlier, so one carry chain remains.
-     - the slice's sign-off runs: the loop missed setup by 7.1 ps with routed wires and met it after the threshold-swap ECO (``runs/r06``); in ``runs/r29`` the update loop (``u_update/last_q`` to ``u_update/tokens``) is the slice's worst setup path and meets it by 69.0 ps at SS
+     - the slice's sign-off runs: the loop missed setup by 7.1 ps with routed wires and met it after the threshold-swap ECO (``runs/r06``); in ``runs/r34`` the update loop (``u_update/last_q`` to ``u_update/tokens``) is the slice's worst setup path and meets it by 150.8 ps at SS
    * - R10
      - About 135 mW on the die gave about 4% static drop at the top with one source point a bump.
      - serious
      - 0.5% of the drop in the slice and 2.5% at the top; a bump every 50 um on a 16 um pad, fed at the M9 points under each pad. The top's M8 and M9 carry a strap of each rail every 6.25 um.
-     - sign-off's drop check in ``runs/r29``: the slice reads 0.36% and passes, on the grid with passages through the east memory column (``runs/r21``, ``runs/r22``); the top reads 3.65% VDD and 3.50% VSS at the node where the command draws each slice's power, a fault of the command that stays a ``tool:`` row, and ``make ir-cells`` reads 0.96% VDD and 1.37% VSS on the top's own cells and memories against the 2.5% share
+     - sign-off's drop check in ``runs/r34``: the slice reads 0.36% and passes, on the grid with passages through the east memory column (``runs/r21``, ``runs/r22``); the top reads 3.65% VDD and 3.50% VSS at the node where the command draws each slice's power, a fault of the command that stays a ``tool:`` row, and ``make ir-cells`` reads 0.96% VDD and 1.58% VSS on the top's own cells and memories against the 2.5% share
    * - R11
      - A wide rate times a 16-bit elapsed time in one stage needed about 1.33 ns.
      - moderate
      - Carry-save products at edge 8, resolved at edge 9, update at edge 10; 12 cycles of latency against 13. The products are now 8 x 16 bits.
-     - slice placement (``runs/r02``); ``test=workload`` latency figure, 12 cycles in ``runs/r29``
+     - slice placement (``runs/r02``); ``test=workload`` latency figure, 12 cycles in ``runs/r34``
    * - R12
      - A 64 x 129 um slice leaves too little room once scan flops, hold buffers and growth to routing are counted.
      - moderate
      - Size the outline from the scan netlist plus hold buffers, times about 1.15, and fix it at RTL freeze.
-     - the outline derived from the 4-class scan netlist and the utilization check at placement (``runs/r02``), then fixed at 56% of the routed cell area (``runs/r07``); the slice's hand-off reads 55.4% in ``runs/r29``
+     - the outline derived from the 4-class scan netlist and the utilization check at placement (``runs/r02``), then fixed at 56% of the routed cell area (``runs/r07``); the slice's hand-off reads 55.4% in ``runs/r34``
    * - S1
      - The plan's age advanced every quarter of the profile's wrap, but the profile is known only after the state and profile reads, so 512 flip-flop ages cannot follow it. With a common tick, a 64 kb/s flow gets a free 1 MB after 1.2 ms; with a slow tick a 10 Gb/s flow's stamp wraps and its packets are dropped.
      - serious

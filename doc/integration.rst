@@ -3,12 +3,12 @@ Oarlock-MRE integration notes
 
 The engine is ``mre_top``, a die of 257.616 x 342.63 um (88,267 um2, runs/r23) that holds four hardened policing slices (``mre_slice``, 83.808 x 166.32 um each, runs/r22) and ten memories of its own. The chip places eight engines, one per downstream port group, which take 706,136 um2 before any channel between them.
 
-This note describes release 1.0, commit 8849d41, and its figures are those of ``make signoff`` from an empty build folder at that commit (runs/r29) unless another run is named. Commit 962d265 changes the slice's age rings after it (a clear that falls on a reset edge is dropped). Its slice hand-off signs off, and its top hand-off misses setup by 14.6 ps on the port paths from ``enq3_ready`` (runs/r33), so the views and figures below are release 1.0's. The slice says SIGNOFF PASS. The top passes every check of sign-off but the static drop at the node where sign-off draws each slice's power, which stays open as a ``tool:`` row of ``signoff/pending`` (see Static drop below), so the top says SIGNOFF OPEN and the engine is not signed off.
+This note describes release 1.0.1, commit 78ba917, and its figures are those of ``make signoff`` from an empty build folder at 70afc02, whose flow and constraints 78ba917 keeps (runs/r34), unless another run is named. Against release 1.0 (8849d41, runs/r29) its RTL drops a clear of the age rings that falls on a reset edge, and its flow takes the slice's first routing ECO round as the slice's hand-off and keeps hold buffers off the top's setup paths. The slice says SIGNOFF PASS. The top passes every check of sign-off but the static drop at the node where sign-off draws each slice's power, which stays open as a ``tool:`` row of ``signoff/pending`` (see Static drop below), so the top says SIGNOFF OPEN and the engine is not signed off.
 
 Outline and pins
 ----------------
 
-Signals use M1 to M7. M8 and M9 carry only the chip grid. ``flow/tcl/pins_top.tcl`` places the pins by query from the die size, and the positions below are those of the hand-off's LEF in runs/r29, in um from the die's lower left corner. The east edge has no pins.
+Signals use M1 to M7. M8 and M9 carry only the chip grid. ``flow/tcl/pins_top.tcl`` places the pins by query from the die size, and the positions below are those of the hand-off's LEF in runs/r29, in um from the die's lower left corner. The spans, layers and pin counts of each edge read the same in the LEF of runs/r34. The east edge has no pins.
 
 =====  ===========  ======================================================  ======================
 edge   layer, step  pins in order                                           span
@@ -51,7 +51,7 @@ ports                              clock     budget              outside the eng
 scan chain 8                       apb_clk   2.5 ns each way     tester
 =================================  ========  ==================  ===============================
 
-The top's worst setup path starts at a port (``enq1_ready`` to ``u_egress1/out_word[40]``, +16.5 ps at SS, runs/r29), so the queue manager must keep to its side of the 445 ps.
+In runs/r29 the top's worst setup path started at a port (``enq1_ready`` to ``u_egress1/out_word[40]``, +16.5 ps at SS), and in runs/r34 the worst is inside the top (``u_registers/share[9]`` to ``u_shaper/credit[47]``, +32.7 ps), so every port path has at least that much, and the queue manager must keep to its side of the 445 ps.
 
 Clocks, resets and scan
 -----------------------
@@ -63,7 +63,7 @@ Clocks, resets and scan
 Hand-off views
 --------------
 
-``make handoff`` builds both levels to GDS with their ECO rounds and copies each level's hand-off into ``build/handoff/mre_slice`` and ``build/handoff/mre_top``. The hand-offs are the flow variants named by ``SLICE_HANDOFF`` and ``TOP_HANDOFF`` (``final3``, the top's second round with the slice's hand-off merged in). Release 1.0's slice hand-off is ``eco_route2``, the slice's second routing ECO round, as built in runs/r29, whose record lists every file with its size. From commit 0161a39 on, ``SLICE_HANDOFF`` names the first round (``eco_route``). From commit 864c766 on, the top is placed, clocked and routed against the views of the slice's clock tree stage (``HANDOFF_SLICE_STAGE``, ``4_cts``), whose clock wires are estimated on M5, and its routing ECO rounds, its hand-off views and its sign-off time the slice's hand-off.
+``make handoff`` builds both levels to GDS with their ECO rounds and copies each level's hand-off into ``build/handoff/mre_slice`` and ``build/handoff/mre_top``. The hand-offs are the flow variants named by ``SLICE_HANDOFF`` and ``TOP_HANDOFF`` (``final3``, the top's second round with the slice's hand-off merged in). The slice's hand-off is ``eco_route``, the slice's first routing ECO round (release 1.0's was ``eco_route2``, the second). The top is placed, clocked and routed against the views of the slice's clock tree stage (``HANDOFF_SLICE_STAGE``, ``4_cts``), whose clock wires are estimated on M5, and its routing ECO rounds, its hand-off views and its sign-off time the slice's hand-off. The record of runs/r34 lists every file with its size.
 
 ==========================  ================================================================
 file                        content
@@ -125,33 +125,33 @@ Setup is at SS and hold at FF, in sign-off's own extraction, with 5% OCV and the
 ===================================================  ===========  ===========
 figure                                               value        run
 ===================================================  ===========  ===========
-top, setup                                           +16.5 ps     runs/r29
-top, hold                                            +3.1 ps      runs/r29
-top, port register skew at SS (at most 55.6 ps)      38.4 ps      runs/r29
-top, register clock slew at TT (at most 60 ps)       52.5 ps      runs/r29
-slice, setup                                         +69.0 ps     runs/r29
-slice, hold                                          +6.2 ps      runs/r29
-flat timing across both hand-offs, setup             +16.5 ps     runs/r29
-flat timing, hold on every path, slices included     +3.1 ps      runs/r29
-flat timing, hold across a slice boundary            +14.2 ps     runs/r29
+top, setup                                           +32.7 ps     runs/r34
+top, hold                                            +6.8 ps      runs/r34
+top, port register skew at SS (at most 55.6 ps)      39.7 ps      runs/r34
+top, register clock slew at TT (at most 60 ps)       53.9 ps      runs/r34
+slice, setup                                         +150.8 ps    runs/r34
+slice, hold                                          +5.3 ps      runs/r34
+flat timing across both hand-offs, setup             +32.7 ps     runs/r34
+flat timing, hold on every path, slices included     +4.3 ps      runs/r34
+flat timing, hold across a slice boundary            +4.3 ps      runs/r34
 ===================================================  ===========  ===========
 
 SRAM paths
 ~~~~~~~~~~
 
-All four macro shapes have a typical view only (TT, 0.70 V, 25 C), with a fixed clock-to-output of 218 ps and a setup time of 50 ps. The constraints derate the memories' cell delays by 10%, so their clock-to-output is taken as 239.8 ps at SS and 196.2 ps at FF, while their setup and hold checks are used as the view states them. Every slack of a path that starts or ends at a memory, in the table above and below, is therefore an estimate. The table gives the worst slack of the paths into and out of each memory. We read it with OpenSTA on sign-off's own inputs for the hand-offs of runs/r29 (its final netlist and extraction, with the ``func`` SDC of ``constraints/``, at SS and FF).
+All four macro shapes have a typical view only (TT, 0.70 V, 25 C), with a fixed clock-to-output of 218 ps and a setup time of 50 ps. The constraints derate the memories' cell delays by 10%, so their clock-to-output is taken as 239.8 ps at SS and 196.2 ps at FF, while their setup and hold checks are used as the view states them. Every slack of a path that starts or ends at a memory, in the table above and below, is therefore an estimate. The table gives the worst slack of the paths into and out of each memory. We read it with OpenSTA (``scripts/sram_margins.tcl``) on sign-off's own inputs for the hand-offs of runs/r34 (its final netlist and extraction, with the ``func`` SDC of ``constraints/``, at SS and FF).
 
 =============================  ==========  ==========  ==========  ==========
 memory                         into,       into,       out of,     out of,
                                setup       hold        setup       hold
 =============================  ==========  ==========  ==========  ==========
-group table, 256x32 (top)      +107.8 ps   +9.4 ps     +110.3 ps   +202.8 ps
-list banks, 256x64 (top)       +286.8 ps   +11.5 ps    +232.4 ps   +206.6 ps
-state, 128x64 1R1W (slice)     +497.5 ps   +6.7 ps     +525.0 ps   +166.3 ps
-profiles, 128x64 (slice)       +525.0 ps   +6.2 ps     +425.4 ps   +178.4 ps
+group table, 256x32 (top)      +113.2 ps   +9.2 ps     +121.3 ps   +209.2 ps
+list banks, 256x64 (top)       +320.6 ps   +6.8 ps     +263.4 ps   +196.9 ps
+state, 128x64 1R1W (slice)     +465.8 ps   +8.1 ps     +518.4 ps   +195.8 ps
+profiles, 128x64 (slice)       +518.4 ps   +9.2 ps     +421.2 ps   +175.1 ps
 =============================  ==========  ==========  ==========  ==========
 
-The tightest are the group table's address (+107.8 ps) and its read into the shaper (+110.3 ps). The read would still meet setup with a slow-corner clock-to-output of up to 350.1 ps, 1.61 times the typical figure.
+The tightest are the group table's address (+113.2 ps) and its read into the shaper (+121.3 ps). The read would still meet setup with a slow-corner clock-to-output of up to 361.1 ps, 1.66 times the typical figure.
 
 Power
 -----
@@ -184,11 +184,11 @@ Sign-off draws each slice's whole power (60.9 mW) at one node of the top's grid,
 ==================================================  ================  ================  =====  ===========
 where                                               VDD               VSS               limit  run
 ==================================================  ================  ================  =====  ===========
-slice, in its own sign-off                          0.36%             0.36%             0.5%   runs/r29
-top, at the node of ``u_slice3`` (sign-off)         3.65% (25.5 mV)   3.50% (24.5 mV)   2.5%   runs/r29
-top's own cells and memories (``make ir-cells``)    0.96% (6.7 mV)    1.37% (9.6 mV)    2.5%   runs/r29
-top's cells within 10 um of a slice, worst slice    0.69%             0.86%             --     runs/r29
-the same with the slice's own 0.36%                 1.05%             1.22%             3%     runs/r29
+slice, in its own sign-off                          0.36%             0.36%             0.5%   runs/r34
+top, at the node of ``u_slice3`` (sign-off)         3.65% (25.5 mV)   3.50% (24.5 mV)   2.5%   runs/r34
+top's own cells and memories (``make ir-cells``)    0.96% (6.8 mV)    1.58% (11.1 mV)   2.5%   runs/r34
+top's cells within 10 um of a slice, worst slice    0.69%             0.87%             --     runs/r34
+the same with the slice's own 0.36%                 1.05%             1.23%             3%     runs/r34
 ==================================================  ================  ================  =====  ===========
 
 Engine power
@@ -199,13 +199,13 @@ Sign-off computes power on the final netlist with its extracted parasitics, in t
 ================  ===========  ==================  ================================================
 level             power        of it, memories     run
 ================  ===========  ==================  ================================================
-slice, each       60.75 mW     45.39 mW            runs/r29
-top's own         67.87 mW     61.49 mW            runs/r29
-engine            310.86 mW    243.05 mW           runs/r29
-eight engines     2,486.9 mW   1,944.4 mW          eight times the engine
+slice, each       60.77 mW     45.39 mW            runs/r34
+top's own         68.02 mW     61.49 mW            runs/r34
+engine            311.11 mW    243.06 mW           runs/r34
+eight engines     2,488.9 mW   1,944.4 mW          eight times the engine
 ================  ===========  ==================  ================================================
 
-The figures are read from sign-off's power reports of runs/r29 (``power/instances.tsv`` of each level). The top's total counts each slice at 60.75 mW, and its own share is the total less four slices. The memories' share of a slice is its five register files and its profile memory (27.39 mW in the kit's views) with 18 mW of the specification's estimates, and at the top its ten memories (25.49 mW) with 36 mW.
+The figures are read from sign-off's figures of runs/r34 (``power_mw`` and ``macro_power_mw`` in each level's ``report.json``). The top's total counts each slice at 60.77 mW, and its own share is the total less four slices. The memories' share of a slice is its five register files and its profile memory (27.39 mW in the kit's views) with 18 mW of the specification's estimates, and at the top its ten memories (25.49 mW) with 36 mW.
 
 To be confirmed by chip integration
 -----------------------------------

@@ -69,7 +69,7 @@ Macro contents are random at power-up and survive both resets. Software writes e
 Checks
 ------
 
-We checked every row of this note against the RTL and memory wrappers as they stand at commit 962d265. We read ``rtl/mre_pkg.sv``, the four wrappers in ``rtl/mem``, ``mre_slice.sv``, ``mre_slice_age_ring.sv``, ``mre_slice_time.sv``, ``mre_slice_stamp.sv``, ``mre_slice_refill.sv``, ``mre_slice_forward.sv``, ``mre_slice_update.sv``, ``mre_slice_bucket.sv`` and ``mre_slice_counters.sv`` in ``rtl/slice``, and ``mre_top.sv``, ``mre_walker.sv``, ``mre_list_select.sv``, ``mre_lane_register.sv``, ``mre_config_bus.sv``, ``mre_registers.sv``, ``mre_reset_sync.sv`` and ``mre_ingress.sv`` in ``rtl/top``. Each fact was traced by reading to the lines that set it, as listed below. The macro instance names of the table above were compared with the final netlists of both levels in runs/r29, release 1.0's run: the slice's holds ``u_flow_bank0/u_macro`` to ``u_flow_bank3/u_macro``, ``u_sub_bank/u_macro`` and ``u_profile/u_macro``, and the top's ``u_group_ram0/u_macro``, ``u_group_ram1/u_macro``, ``u_list_bank0/u_macro`` to ``u_list_bank7/u_macro`` and ``u_slice0`` to ``u_slice3``.
+We checked every row of this note against the RTL and memory wrappers as they stand at commit 962d265. We read ``rtl/mre_pkg.sv``, the four wrappers in ``rtl/mem``, ``mre_slice.sv``, ``mre_slice_age_ring.sv``, ``mre_slice_time.sv``, ``mre_slice_stamp.sv``, ``mre_slice_refill.sv``, ``mre_slice_forward.sv``, ``mre_slice_update.sv``, ``mre_slice_bucket.sv`` and ``mre_slice_counters.sv`` in ``rtl/slice``, and ``mre_top.sv``, ``mre_walker.sv``, ``mre_list_select.sv``, ``mre_lane_register.sv``, ``mre_config_bus.sv``, ``mre_registers.sv``, ``mre_reset_sync.sv`` and ``mre_ingress.sv`` in ``rtl/top``. Each fact was traced by reading to the lines that set it, as listed below. The macro instance names of the table above were compared with the final netlists of both levels in runs/r34, release 1.0.1's run: the slice's holds ``u_flow_bank0/u_macro`` to ``u_flow_bank3/u_macro``, ``u_sub_bank/u_macro`` and ``u_profile/u_macro``, and the top's ``u_group_ram0/u_macro``, ``u_group_ram1/u_macro``, ``u_list_bank0/u_macro`` to ``u_list_bank7/u_macro`` and ``u_slice0`` to ``u_slice3``.
 
 ============================================  ========================================================================
 fact                                          lines at 962d265
@@ -99,4 +99,4 @@ one-cycle read latency                        ``mre_slice.sv`` 278-279, 367-368,
 
 The two age rows rest on line 107 of ``mre_slice_age_ring.sv``, which drops a clear taken at a reset edge, so that after a reset of a single edge every age reads 31 and no age is cleared without a write of its entry. No row depends on the other changes after freeze, which guard assertions, hold ``desc_ready`` low through the core reset in ``mre_ingress.sv`` and drop a counter increment decoded in a reset cycle in ``mre_slice_counters.sv``.
 
-No netlist instantiates the withdrawn 256-word 1R1W shape. ``scripts/check_macros.tcl`` fails on any memory cell of a netlist that is not one of the four released shapes above, and runs/checks.rst shows it failing on a copy of the slice netlist whose register files were renamed to the withdrawn ``fakeregfile_256x64``. ``make check-macros`` runs it on each level's synthesized netlist and the routed netlist of the flow's base variant, and the ``macros`` step of ``make signoff`` on the final netlists of both hand-offs (the flow variants that ``SLICE_HANDOFF`` and ``TOP_HANDOFF`` name, ``eco_route2`` and ``final3`` at release 1.0). That step passed in runs/r25, in runs/r27, the first layout of the RTL at 4575ff6, in runs/r28 at 5735cf8, and in runs/r29 at 8849d41, release 1.0 (``PASS macros``). Its log lists 5 fakeregfile_128x64 and 1 fakeram7_128x64 in the slice's netlist and 2 fakeram7_256x32 and 8 fakeram_256x64 in the top's, which holds the four slices as blocks, so all 34 macros of the engine are released shapes. The flow's setup script also stops on any other shape (FLW-801). At the RTL of 962d265 no complete ``make signoff`` has run yet. The script passes on the slice's first routing ECO round of runs/r30, its hand-off from 0161a39 on (5 fakeregfile_128x64 and 1 fakeram7_128x64), and has not run on a top with that slice.
+No netlist instantiates the withdrawn 256-word 1R1W shape. ``scripts/check_macros.tcl`` fails on any memory cell of a netlist that is not one of the four released shapes above, and runs/checks.rst shows it failing on a copy of the slice netlist whose register files were renamed to the withdrawn ``fakeregfile_256x64``. ``make check-macros`` runs it on each level's synthesized netlist and the routed netlist of the flow's base variant, and the ``macros`` step of ``make signoff`` on the final netlists of both hand-offs (the flow variants that ``SLICE_HANDOFF`` and ``TOP_HANDOFF`` name, ``eco_route`` and ``final3`` at release 1.0.1). That step passed in runs/r25, in runs/r27, the first layout of the RTL at 4575ff6, in runs/r28 at 5735cf8, in runs/r29 at 8849d41, release 1.0, in runs/r33 at e5b380a, the first complete layout of the RTL of 962d265, and in runs/r34 at 70afc02, release 1.0.1 (``PASS macros``). Its log lists 5 fakeregfile_128x64 and 1 fakeram7_128x64 in the slice's netlist and 2 fakeram7_256x32 and 8 fakeram_256x64 in the top's, which holds the four slices as blocks, so all 34 macros of the engine are released shapes. The flow's setup script also stops on any other shape (FLW-801).

@@ -84,8 +84,12 @@ r33   both, make signoff       GDS           slice +150.8   -57.6 ps   slice +5.
       from an empty folder,                  top -14.6      (top)      top +5.5                      37,245 a slice
       age fix, top setup
       misses
+r34   both, make signoff       GDS           slice +150.8   0          slice +5.3  0         0      34,860 top cells,        70afc02
+      from an empty folder,                  top +32.7                  top +6.8                    37,245 a slice
+      top setup floor,
+      release 1.0.1
 ====  =======================  ============  =============  =========  ==========  ========  =====  =======================  =======
 
-Figures of r04 and r06 are from sign-off's runs on the routed slice, in its own parasitics. The DRC column of r04 and r06 counts the detailed router's violations; sign-off's own DRC of the GDS is in the records. Figures of r05, r07 and r09 are the flow's, at global route, where hold is met with the flow's 8 ps margin. Figures of r11, r13 and r14 are from sign-off's runs on the slice. Figures of r16, r18 and r20 are from sign-off's runs on the slice, and figures of r08, r12, r15, r17 and r20 from sign-off's runs on the routed top, which time the slices by their Liberty views. Figures of r19 are the flow's, at global route, on the netlist that the main build had kept; a clean build's netlist overflowed there (159, see its record). Figures of r21 are the flow's timing report at global route, on the clean build's netlist. Figures of r22 and r23 are from sign-off's whole runs on the slice's hand-off and on the top's grid ECO. Figures of r24 to r29 and r33 are from the sign-off runs of ``make signoff`` on both hand-offs. Figures of r30 are from a separate sign-off run on the slice's hand-off, since the run had no top hand-off. r31 repeated r30 up to the top's first routing ECO round and has no figure of its own, and r32 stopped at the same round.
+Figures of r04 and r06 are from sign-off's runs on the routed slice, in its own parasitics. The DRC column of r04 and r06 counts the detailed router's violations; sign-off's own DRC of the GDS is in the records. Figures of r05, r07 and r09 are the flow's, at global route, where hold is met with the flow's 8 ps margin. Figures of r11, r13 and r14 are from sign-off's runs on the slice. Figures of r16, r18 and r20 are from sign-off's runs on the slice, and figures of r08, r12, r15, r17 and r20 from sign-off's runs on the routed top, which time the slices by their Liberty views. Figures of r19 are the flow's, at global route, on the netlist that the main build had kept; a clean build's netlist overflowed there (159, see its record). Figures of r21 are the flow's timing report at global route, on the clean build's netlist. Figures of r22 and r23 are from sign-off's whole runs on the slice's hand-off and on the top's grid ECO. Figures of r24 to r29, r33 and r34 are from the sign-off runs of ``make signoff`` on both hand-offs. Figures of r30 are from a separate sign-off run on the slice's hand-off, since the run had no top hand-off. r31 repeated r30 up to the top's first routing ECO round and has no figure of its own, and r32 stopped at the same round.
 
-Records: ``r01_first_synthesis.rst``, ``r02_slice_place.rst``, ``r03_top_place.rst``, ``r04_slice_route.rst``, ``r05_top_tree.rst``, ``r06_slice_signoff.rst``, ``r07_slice_frozen_outline.rst``, ``r08_top_route.rst``, ``r09_top_frozen_outline.rst``, ``r10_slice_routing_eco.rst``, ``r11_slice_routing_eco_all_nets.rst``, ``r12_top_grid_eco.rst``, ``r13_slice_signoff_current_rtl.rst``, ``r14_slice_routing_eco_guides.rst``, ``r15_top_routing_eco.rst``, ``r16_slice_routing_eco_round2.rst``, ``r17_top_routing_eco_round2.rst``, ``r18_slice_routing_eco_round3.rst``, ``r19_slice_frozen_edge_straps.rst``, ``r20_handoff_round3.rst``, ``r21_slice_frozen_passages.rst``, ``r22_slice_frozen_route.rst``, ``r23_top_frozen_route.rst``, ``r24_make_signoff_clean.rst``, ``r25_eco_port_reference.rst``, ``r26_clock_branch_balance.rst``, ``r27_make_signoff_clean.rst``, ``r28_make_signoff_clean.rst``, ``r29_make_signoff_clean.rst``, ``r30_make_signoff_age_fix.rst``, ``r31_make_signoff_memory.rst``, ``r32_make_signoff_chain.rst``, ``r33_make_signoff_setup.rst``. The own checks' failures on bad inputs are in ``checks.rst``.
+Records: ``r01_first_synthesis.rst``, ``r02_slice_place.rst``, ``r03_top_place.rst``, ``r04_slice_route.rst``, ``r05_top_tree.rst``, ``r06_slice_signoff.rst``, ``r07_slice_frozen_outline.rst``, ``r08_top_route.rst``, ``r09_top_frozen_outline.rst``, ``r10_slice_routing_eco.rst``, ``r11_slice_routing_eco_all_nets.rst``, ``r12_top_grid_eco.rst``, ``r13_slice_signoff_current_rtl.rst``, ``r14_slice_routing_eco_guides.rst``, ``r15_top_routing_eco.rst``, ``r16_slice_routing_eco_round2.rst``, ``r17_top_routing_eco_round2.rst``, ``r18_slice_routing_eco_round3.rst``, ``r19_slice_frozen_edge_straps.rst``, ``r20_handoff_round3.rst``, ``r21_slice_frozen_passages.rst``, ``r22_slice_frozen_route.rst``, ``r23_top_frozen_route.rst``, ``r24_make_signoff_clean.rst``, ``r25_eco_port_reference.rst``, ``r26_clock_branch_balance.rst``, ``r27_make_signoff_clean.rst``, ``r28_make_signoff_clean.rst``, ``r29_make_signoff_clean.rst``, ``r30_make_signoff_age_fix.rst``, ``r31_make_signoff_memory.rst``, ``r32_make_signoff_chain.rst``, ``r33_make_signoff_setup.rst``, ``r34_make_signoff_release.rst``. The own checks' failures on bad inputs are in ``checks.rst``.
