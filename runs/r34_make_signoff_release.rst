@@ -27,7 +27,9 @@ Every item of the top's checks passed but the drop's, which the ``tool:`` row ho
 
 Both sign-off runs gave the same figures as the first start (top: setup +32.687 ps, hold +6.81 ps, 34,860 placed cells, 311.11 mW; slice as recorded), and so did every own check.
 
-Release 1.0.1 is declared on this run, at commit 70afc02 for the layout and 78ba917 for the pending list that signs it off. The lock check reads N/A here, since a clone under ``/var/cache`` has no locked limits beside it. A CI trial on a clean clone of d5e0ab2 with an empty HOME passed 11 of 11 (20:40 to about 21:00); the later commits change the top's ECO settings, the pending list and documents, none of which CI runs. CI_FINAL
+Release 1.0.1 is declared on this run, at commit 70afc02 for the layout and 78ba917 for the pending list that signs it off. The lock check reads N/A here, since a clone under ``/var/cache`` has no locked limits beside it. A CI trial on a clean clone of d5e0ab2 with an empty HOME passed 11 of 11 (20:40 to about 21:00); the later commits change the top's ECO settings, the pending list and documents, none of which CI runs. A CI trial on a clean clone of 46d3926, the commit that first held this record, with an empty HOME passed 11 of 11 (01:32 to about 01:55).
+
+After the second start, ``signoff run signoff/mre_top.toml --record`` on the same hand-off said SIGNOFF OPEN (27 passed; open: ir; record not applicable while recording) and wrote the top's figures of this run into ``signoff.csv``: setup +32.687 ps, hold +6.81 ps, 311.115 mW, 28,966 timed endpoints, 30,247 synthesized cells. The top's rows there had been those of runs/r24 (setup +37.5 ps, hold -2.6 ps), within whose 2% the release's figures passed. The slice's rows already held this run's figures.
 
 Stage times
 -----------

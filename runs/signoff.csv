@@ -21,16 +21,16 @@ mre_top,bench_descriptors_per_cycle,1
 mre_top,bench_latency_cycles,12
 mre_top,bench_workload_end_ns,9644.9
 mre_top,bench_workload_start_ns,7420.9
-mre_top,cell_area_um2,5201.98
+mre_top,cell_area_um2,5161.01
 mre_top,core_area_um2,86962.8
 mre_top,die_area_um2,88267
 mre_top,excepted_endpoints,352
 mre_top,exceptions,10
-mre_top,hold_slack_ns,-0.002585
+mre_top,hold_slack_ns,0.00681
 mre_top,max_delays_ns,11.111
 mre_top,period_ns,1.111
-mre_top,power_mw,311.07
-mre_top,setup_slack_ns,0.037546
-mre_top,synth_cells,30242
-mre_top,timed_endpoints,28962
-mre_top,wire_length_um,355210
+mre_top,power_mw,311.115
+mre_top,setup_slack_ns,0.032687
+mre_top,synth_cells,30247
+mre_top,timed_endpoints,28966
+mre_top,wire_length_um,358722
