@@ -4,7 +4,7 @@ Oarlock-MRE is the downstream multicast replication and policing engine of a cab
 
 ![The routed engine: the four slices in the corners, the list banks in two columns in the centre, ingress and the group table to the north, egress to the south](runs/top_r34_handoff.png)
 
-**Release 1.0.1** is commit 78ba917. Its RTL is that of 962d265, where a write-back clear of an age that falls on a reset edge is dropped, since after a reset of a single edge it zeroed the age of an unrelated flow or subscriber. `make signoff` ran from an empty build folder in one start at 70afc02, whose flow and constraints 78ba917 keeps (runs/r34, 3 h 51 min), and every figure below comes from that run unless another run is named. That start ended with the slice at SIGNOFF PASS and every item of the top's checks passing but the drop's, yet the top said SIGNOFF FAIL, because `signoff/pending` still held two rows of runs/r33 under which nothing failed. 78ba917 removes those rows and changes nothing else, and `make signoff` at 78ba917 on the same build folder found every layout stage up to date and ran both sign-offs and the project's checks again: SIGNOFF PASS for the slice, and SIGNOFF OPEN for the top, open only on the drop's `tool:` row. Release 1.0 is commit 8849d41 (runs/r29).
+**Release 1.0.1** is commit 78ba917. Its RTL is that of 962d265, where a write-back clear of an age that falls on a reset edge is dropped, since after a reset of a single edge it zeroed the age of an unrelated flow or subscriber. `make signoff` ran from an empty build folder in one start at 70afc02, whose flow and constraints 78ba917 keeps (runs/r34, 3 h 51 min), and every figure below comes from that run unless another run is named. That start ended with the slice at SIGNOFF PASS and every item of the top's checks passing but the drop's, yet the top said SIGNOFF FAIL, because `signoff/pending` still held two rows of runs/r33 under which nothing failed. 78ba917 removes those rows and changes nothing else, and `make signoff` at 78ba917 on the same build folder found every layout stage up to date and ran both sign-offs and the project's checks again: SIGNOFF PASS for the slice, and SIGNOFF OPEN for the top, open only on the drop's `tool:` row. The commits after 78ba917 change only documents and run records, and put this run's figures into the top's rows of `runs/signoff.csv` (`signoff run --record`), which held those of runs/r24. Release 1.0 is commit 8849d41 (runs/r29).
 
 Since release 1.0 the flow takes the slice's first routing ECO round as its hand-off and makes every detailed route book its memory and wait for room (`scripts/route_slot.sh`, 0161a39). It lays the top out against the views of the slice's clock tree stage, signs off the slice beside the top's ECO rounds, and lists known DRT-1231 nets from a round's first attempt (864c766). The routing ECO rounds take out hold buffers on the paths of endpoints under a setup floor, 20 ps at SS at the top, so that the hold repair puts hold delay only on the branches that need it (d5e0ab2, 70afc02). In runs/r33, without that step, the top missed setup by 14.6 ps on the port paths from `enq3_ready`, where the base flow's hold buffers on the input's stem delayed the enqueue word.
 
